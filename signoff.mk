@@ -11,18 +11,36 @@ OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
 # drop's flow into the base's folder, so each flow make starts without them.
 FLOW_MAKE = env -u OUT_DIR -u RTL_FILES $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
 
-.PHONY: signoff signoff-build signoff-check
+.PHONY: signoff signoff-build signoff-build-base signoff-build-drop signoff-check
 
 signoff:
 	$(MAKE) signoff-build
 	$(MAKE) signoff-check
 
-# Both revisions to GDS
+# Both revisions to GDS, side by side. Their detailed routes take turns
+# (ROUTE_LOCK in flow/flow.mk) with ROUTE_THREADS each.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_ROUTE_THREADS ?= 12
+# The flow's gate ahead of detailed routing (ROUTE_SETUP_LIMIT) guards
+# development runs. Here both revisions go on to GDS whatever their slack,
+# so that sign-off reports every miss.
+SIGNOFF_ROUTE_SETUP_LIMIT ?= -1000
+
 signoff-build:
 	rm -rf build/flow/base build/flow/drop $(DROP_SOURCE)
-	$(FLOW_MAKE) gds REV=base OUT_DIR=build/flow/base
+	mkdir -p build/flow
 	$(MAKE) drop-source
-	$(FLOW_MAKE) gds REV=drop OUT_DIR=build/flow/drop
+	$(MAKE) -j2 signoff-build-base signoff-build-drop
+
+signoff-build-base:
+	$(FLOW_MAKE) gds REV=base OUT_DIR=build/flow/base THREADS=$(SIGNOFF_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) ROUTE_SETUP_LIMIT=$(SIGNOFF_ROUTE_SETUP_LIMIT) \
+	  > build/flow/base.log 2>&1 || (tail -30 build/flow/base.log; exit 1)
+	tail -20 build/flow/base.log
+
+signoff-build-drop:
+	$(FLOW_MAKE) gds REV=drop OUT_DIR=build/flow/drop THREADS=$(SIGNOFF_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) ROUTE_SETUP_LIMIT=$(SIGNOFF_ROUTE_SETUP_LIMIT) \
+	  > build/flow/drop.log 2>&1 || (tail -30 build/flow/drop.log; exit 1)
+	tail -20 build/flow/drop.log
 
 # Each step writes its name and exit code, so one failure does not hide the rest.
 # SIGNOFF OPEN exits 0 and passes here. SIGNOFF FAIL or ERROR does not.
@@ -31,10 +49,12 @@ signoff-check:
 	mkdir -p $(OWN_OUT)
 
 # Sign-off tool
-	signoff run signoff/jamesonite.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jamesonite \
-	  > $(OWN_OUT)/signoff_base.log 2>&1; echo "signoff_base $$? $$(tail -1 $(OWN_OUT)/signoff_base.log)" >> $(OWN_RESULTS)
-	signoff run signoff/jamesonite_drop.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jamesonite_drop \
-	  > $(OWN_OUT)/signoff_drop.log 2>&1; echo "signoff_drop $$? $$(tail -1 $(OWN_OUT)/signoff_drop.log)" >> $(OWN_RESULTS)
+# Both revisions side by side
+	signoff run signoff/jamesonite.toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite \
+	  > $(OWN_OUT)/signoff_base.log 2>&1; echo "signoff_base $$? $$(tail -1 $(OWN_OUT)/signoff_base.log)" >> $(OWN_RESULTS) & \
+	signoff run signoff/jamesonite_drop.toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite_drop \
+	  > $(OWN_OUT)/signoff_drop.log 2>&1; echo "signoff_drop $$? $$(tail -1 $(OWN_OUT)/signoff_drop.log)" >> $(OWN_RESULTS) & \
+	wait
 
 # Four-state reset check
 	BUILD_DIR=$(abspath $(OWN_OUT)/xcheck) scripts/reset_xcheck.sh \

@@ -9,8 +9,9 @@ export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export UTILIZATION ?= 0.48
 export UTILIZATION_BAND ?= 0.02
 # Floorplan check: the drop fixed the outline at 48%, and the base, with the
-# same outline and fewer cells, lands about four points lower
-export UTILIZATION_TARGET ?= $(if $(filter drop,$(REV)),0.48,0.44)
+# same outline and fewer cells, lands two to four points lower (46.0% with
+# register arrays mapped word by word in synthesis, 44.0% before)
+export UTILIZATION_TARGET ?= $(if $(filter drop,$(REV)),0.48,0.45)
 export CORE_MARGIN ?= 1.08
 # Share of the core taken by taps and end caps
 export TAP_SHARE ?= 0.007
@@ -27,8 +28,14 @@ export SDC_FILE ?= constraints/func.sdc
 # Clock tree
 export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE ?= 20
-export CTS_CLUSTER_DIAMETER ?= 50
+# Leaf clusters of at most 16 sinks within 25 um. At 20 sinks and 50 um, a
+# leaf buffer of the drop sat 20 to 40 um from its sinks, and their clock
+# arrived 165 ps after its parent's output (launch 548 ps against a capture
+# of 345 ps on the worst path), and 23 pins of the base's send registers had
+# 85 ps of clock slew at TT.
+export CTS_CLUSTER_SIZE ?= 16
+export CTS_CLUSTER_DIAMETER ?= 25
+export CTS_EXTRA_ARGS ?=
 
 # Timing repair after the tree, in ps
 export SETUP_MARGIN ?= 10

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$::env(CTS_EXTRA_ARGS)
 
 # Clock port behind a net, through buffers and inverters only
 proc tree_root {net} {

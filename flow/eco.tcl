@@ -1,91 +1,115 @@
-# Last hold repairs on the routed database, by threshold swaps that keep every pin and wire
+# Last repairs on the routed database: slew, setup and hold from extracted
+# parasitics, new and resized cells legalized around locked ones, and only
+# the nets that they touch rerouted.
+#
+# ECO_STEP=extract writes the extracted parasitics and nothing else. The
+# extractor drops the router's patches from the database of its session,
+# and a detailed route in that session then found 1,809 nets broken and
+# crashed (DRT checkConnectivity), so the repair runs in a session of its
+# own (ECO_STEP=repair) that reads the parasitics from the file.
 
 set corners {slow fast}
 source flow/setup.tcl
-read_db $::env(OUT_DIR)/5_2_route.odb
+set out $::env(OUT_DIR)
+read_db $out/5_2_route.odb
 set clock_tree_built 1
 load_timing
-set out $::env(OUT_DIR)
 
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_3_eco_input.spef
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_3_eco_input.spef
+  exit
+}
+
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_eco_input.spef
 }
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+set block [ord::get_db_block]
 
-# Each cell on a failing hold path may take its next slower threshold (SLVT
-# to LVT, LVT to RVT). The twin has the same footprint and pins, so no wire
-# moves. A swap stays only if setup keeps its slack and the endpoint gains.
-# Inserting buffers instead needs a reroute, and on this database the
-# incremental detailed route broke existing nets (DRT checkConnectivity).
-set slower {SL L L R}
-set setup_floor [expr {min(0.0, $setup_before)}]
-set swaps 0
-set swapped {}
-for {set pass 1} {$pass <= 6} {incr pass} {
-  # Path ends go stale once a cell is replaced, so their pins are read first
-  set work {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    lappend work [list [[$end vertex] pin] [[$end path] pins]]
-  }
-  if {[llength $work] == 0} {
-    break
-  }
-  set tried {}
-  foreach item $work {
-    lassign $item endpoint pins
-    foreach pin $pins {
-      if {[get_property $endpoint slack_min] >= 0} {
-        break
-      }
-      if {[sta::is_clock $pin] || [$pin is_top_level_port] || ![$pin is_driver]} {
-        continue
-      }
-      set inst [$pin instance]
-      set name [get_full_name $inst]
-      if {[dict exists $tried $name]} {
-        continue
-      }
-      dict set tried $name 1
-      set master [[$inst cell] name]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
-        continue
-      }
-      set twin $stem[dict get $slower $vt]
-      if {[llength [get_lib_cells */$twin]] == 0} {
-        continue
-      }
-      set hold [get_property $endpoint slack_min]
-      replace_cell $inst [lindex [get_lib_cells */$twin] 0]
-      set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$setup < $setup_floor || [get_property $endpoint slack_min] <= $hold} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      } else {
-        incr swaps
-        dict set swapped [[sta::sta_to_db_inst $inst] getName] $twin
-      }
+proc eco_report {label} {
+  puts [format "eco: %s: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
+eco_report "routed"
+
+# Each net's pins, by instance, pin and cell, before the edits
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
   }
-  puts [format "eco: pass %d, %d swaps so far, hold WNS %.1f ps, setup WNS %.1f ps" $pass $swaps \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  return $pins
+}
+set before [net_pins $block]
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-puts [format "eco: %d threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps" $swaps \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+
+# Legalization moves only new and resized cells: the others are locked for it
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $added cells added, $resized resized"
+
+# Wires of every net whose pins, cells or places changed are removed, so
+# that the router builds them again from the new global routes
+set after [net_pins $block]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
+puts "eco: $rerouted nets to reroute"
+eco_report "repaired, before routing"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $out/5_3_eco_antenna.rpt
+global_connect
+write_db $out/5_3_eco.odb
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/5_3_eco_hold.rpt
-
-# Swaps onto a fresh copy of the routed database
-# Extraction drops the router's patches from this session's database, and
-# without them the GDS loses short M2 pieces, so this one is not written.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(OUT_DIR)/5_2_route.odb
-set routed_block [[$routed getChip] getBlock]
-dict for {name master} $swapped {
-  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
-}
-odb::write_db $routed $out/5_3_eco.odb

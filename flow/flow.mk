@@ -5,6 +5,11 @@ include flow/config.mk
 export TOP ?= jamesonite
 export REV ?= base
 export THREADS ?= 4
+# Detailed routing takes about 22 GB, so two revisions built side by side
+# route one at a time under this lock, each with more threads
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_LOCK ?= build/flow/.route.lock
+ROUTE_RUN = mkdir -p $(dir $(ROUTE_LOCK)) && flock $(ROUTE_LOCK) env THREADS=$(ROUTE_THREADS)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export OUT_DIR ?= build/flow/$(REV)
 
@@ -74,12 +79,13 @@ $(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/4_1_cts.odb flow/route.tcl $(TCL_COMMON)
 
 # Detailed route starts only when global route met ROUTE_SETUP_LIMIT
 $(OUT_DIR)/5_2_route.odb: $(OUT_DIR)/5_1_grt.odb
-	ROUTE_STEP=detailed $(OPENROAD_RUN) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_route.log; exit 1)
+	$(ROUTE_RUN) ROUTE_STEP=detailed $(OPENROAD_RUN) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_route.log; exit 1)
 	grep -E 'DRT-0267|Number of violations|ANT-000' $(LOG_DIR)/5_2_route.log | tail -6
 
 $(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl $(TCL_COMMON)
-	$(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
-	grep '^eco:' $(LOG_DIR)/5_3_eco.log
+	ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_extract.log; exit 1)
+	$(ROUTE_RUN) ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
+	grep -E '^eco:|Number of violations' $(LOG_DIR)/5_3_eco.log | tail -8
 
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_3_eco.odb flow/finish.tcl constraints/shift.sdc $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)

@@ -17,8 +17,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M6 and M8 both run horizontally, so M7 straps join them
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.88 -pitch 12.96 -offset 3.24
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.88 -pitch 12.96 -offset 3.24
+# The bump mesh: straps at the deck's widest (2 um) every 6.48 um a rail, so
+# that each 16 um bump covers two or three straps of its rail and the far
+# end of a leg lies behind enough M9. At 1.6 um every 12.96 um, the top of the
+# northwest leg, 47 um from the nearest row of bumps, dropped 3.7%.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.62
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.62
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

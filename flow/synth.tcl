@@ -32,18 +32,38 @@ foreach lib $libs {
 }
 
 # Elaborate
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 chformal -remove
 delete t:\$print
+
+# Registers are named in their own module before flattening, from the RTL
+# signal they hold, so that sign-off's RTL proof pairs them: arrays become
+# one register a word (array[word][bit]) and every register bit is named
+# from its wire. Named after flattening, a register took the name of a
+# top-level wire it drives (job_valid for u_sequencer's register), and the
+# words of a shifted array were merged under the first word's name, which
+# left about 1,400 registers without a partner.
+yosys proc
+memory_collect
+memory_map
+simplemap t:\$dff t:\$dffe t:\$adff t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+setattr -set keep 1 t:\$_*DFF* {%x:+[Q]} w:* %i
+flatten
+opt_clean
 
 # Generic synthesis without ABC and without the adder map
 synth -flatten -noabc -top $top
 opt -purge
 
-# Register names follow their RTL signals
+# Registers that synthesis split or rebuilt lose their names: they take the
+# name of the register wire that they drive, which the keep attribute set
+# above puts ahead of the top-level wires that it also drives
 splitnets
-yosys rename -wire -suffix _reg t:\$_*DFF*
+yosys rename -wire -suffix _reg t:\$_*DFF* n:\$* %i
+setattr -unset keep w:*
 opt_clean
 
 # Flops, then logic

@@ -34,12 +34,12 @@ reason = "in test mode the core reset bypasses its synchronizer so that the test
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cross_req_reg", "cross_ack_reg", "ring_reset_reg"]
+from = ["u_ring.cross_req_reg", "u_registers.cross_ack_reg", "u_ring.ring_reset_reg"]
 reason = "four-phase handshake of register accesses, and the ring reset seen by the core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cross_write_reg", "cross_addr[*]_reg", "cross_wdata[*]_reg"]
+from = ["u_ring.cross_write_reg", "cross_addr[*]_reg", "cross_wdata[*]_reg"]
 reason = "command held stable by the ring side while the request is high; taken after the synchronized request rises"
 
 [[crossing]]
