@@ -51,6 +51,7 @@ simplemap t:\$dff t:\$dffe t:\$adff t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 setattr -set keep 1 t:\$_*DFF* {%x:+[Q]} w:* %i
+setattr -set keep 1 t:\$_*DFF*
 flatten
 opt_clean
 
@@ -64,6 +65,7 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF* n:\$* %i
 setattr -unset keep w:*
+setattr -unset keep t:\$_*DFF*
 opt_clean
 
 # Flops, then logic
