@@ -182,7 +182,8 @@ Power and bumps
 ---------------
 
 The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). The grid ends in a mesh on M8 and
-M9 at a 12.96 um pitch, with 1.6 um straps, and the block expects its supply from
+M9 at a 6.48 um pitch for each rail, with 2 um straps (the widest the deck allows),
+and the block expects its supply from
 micro-bumps on its own M9. For the IR analysis the bump script (``make bumps``) places
 16 um landings at a 50 um pitch from the die origin, VDD at (25, 25) um and VSS at
 (50, 50) um, and keeps only those whose whole pad lies inside the L. Run on the

@@ -947,12 +947,12 @@ Power grid
      - 10.8 um
    * - M8
      - horizontal
-     - 1.6 um
-     - 12.96 um
+     - 2.0 um
+     - 6.48 um
    * - M9
      - vertical
-     - 1.6 um
-     - 12.96 um
+     - 2.0 um
+     - 6.48 um
    * - M5 over each SRAM
      - vertical
      - 0.12 um
