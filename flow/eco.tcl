@@ -60,10 +60,45 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The resizer does not take its parasitics from the SPEF (EST-0027): on the
+# base it saw one of 19 slew violations and inserted no hold buffer
+# (RSZ-0064). Slew and setup are therefore repaired on global-route
+# parasitics, slew with a margin for the difference.
 global_route -start_incremental
-repair_design
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+
+# Hold from the extracted parasitics again: a buffer in front of each
+# endpoint that misses, in up to three rounds. New nets have no extracted
+# parasitics and count as pin loads only.
+foreach corner $corners {
+  read_spef -corner $corner $out/5_3_eco_input.spef
+}
+set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [[$end vertex] pin]]
+  }
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin is_top_level_port]} {
+      puts "eco: hold endpoint $name left alone (a port)"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr hold_buffers
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+  }
+  puts [format "eco: hold round %d, %d endpoints buffered, hold WNS %.1f ps" $round [llength $ends] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # Legalization moves only new and resized cells: the others are locked for it
 set locked {}
@@ -87,28 +122,74 @@ foreach inst $locked {
 puts "eco: $added cells added, $resized resized"
 
 # Wires of every net whose pins, cells or places changed are removed, so
-# that the router builds them again from the new global routes
+# that the router builds them again from the new global routes. So are the
+# wires of every net on a cell within 2 um of a new or resized cell: on the
+# base, the router otherwise stopped with DRT-1231 (no access point) on the
+# scan-enable pin of an untouched flop beside a new buffer.
 set after [net_pins $block]
-set rerouted 0
+set dirty [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial]} {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    dict set dirty $name $net
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set reach [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach area $changed {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x1 >= $ax0 - $reach && $x0 <= $ax1 + $reach && $y1 >= $ay0 - $reach && $y0 <= $ay1 + $reach} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set dirty [$net getName] $net
+        }
+      }
+      break
     }
-    incr rerouted
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
-puts "eco: $rerouted nets to reroute"
-eco_report "repaired, before routing"
+puts "eco: [llength $changed] cells new or resized, [dict size $dirty] nets to reroute"
+eco_report "repaired, before routing (global-route parasitics)"
 
+# Should the router still find a pin without access, every signal wire is
+# removed and the whole design is routed again from its global routes.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message); routing every net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $out/5_3_eco_antenna.rpt
 global_connect
 write_db $out/5_3_eco.odb
