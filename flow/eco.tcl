@@ -62,12 +62,13 @@ foreach inst [$block getInsts] {
 
 # The resizer does not take its parasitics from the SPEF (EST-0027): on the
 # base it saw one of 19 slew violations and inserted no hold buffer
-# (RSZ-0064). Slew and setup are therefore repaired on global-route
-# parasitics, slew with a margin for the difference.
+# (RSZ-0064). Slew is therefore repaired on placement parasitics, with a
+# margin for the difference. Global-route parasitics of the routed database
+# stopped on a net whose global route reached one of its two pins (RSZ-0074).
+# Setup is left as routed.
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 0
+estimate_parasitics -placement
+repair_design -slew_margin 20
 
 # Hold from the extracted parasitics again: a buffer in front of each
 # endpoint that misses, in up to three rounds. New nets have no extracted
@@ -173,7 +174,7 @@ dict for {name net} $dirty {
 }
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
 puts "eco: [llength $changed] cells new or resized, [dict size $dirty] nets to reroute"
-eco_report "repaired, before routing (global-route parasitics)"
+eco_report "repaired, before routing"
 
 # Should the router still find a pin without access, every signal wire is
 # removed and the whole design is routed again from its global routes.
