@@ -92,6 +92,13 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "eco: hold endpoint $name left alone (a port)"
       continue
     }
+    # A buffer costs about 20 ps at SS: endpoints without that much setup
+    # slack are left for the report
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 40.0} {
+      puts [format "eco: hold endpoint %s left alone (setup slack %.1f ps)" $name $setup]
+      continue
+    }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     incr hold_buffers
     insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -122,75 +129,35 @@ foreach inst $locked {
 }
 puts "eco: $added cells added, $resized resized"
 
-# Wires of every net whose pins, cells or places changed are removed, so
-# that the router builds them again from the new global routes. So are the
-# wires of every net on a cell within 2 um of a new or resized cell: on the
-# base, the router otherwise stopped with DRT-1231 (no access point) on the
-# scan-enable pin of an untouched flop beside a new buffer.
+# Every signal wire is removed and the design is routed again from its
+# global routes, which global_route -end_incremental brings up to date for
+# the nets that changed. Removing only the wires of changed nets and of nets
+# on cells within 2 um of them left the router stopping with DRT-1231 (a pin
+# without access point) on the scan-enable pin of an untouched flop, on the
+# base of two make signoff runs.
 set after [net_pins $block]
-set dirty [dict create]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+set removed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    dict set dirty $name $net
-  }
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set reach [ord::microns_to_dbu 2.0]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach area $changed {
-    lassign $area ax0 ay0 ax1 ay1
-    if {$x1 >= $ax0 - $reach && $x0 <= $ax1 + $reach && $y1 >= $ay0 - $reach && $y0 <= $ay1 + $reach} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set dirty [$net getName] $net
-        }
-      }
-      break
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
     }
-  }
-}
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
-puts "eco: [llength $changed] cells new or resized, [dict size $dirty] nets to reroute"
+puts "eco: $changed nets changed, wires of $removed nets removed"
 eco_report "repaired, before routing"
 
-# Should the router still find a pin without access, every signal wire is
-# removed and the whole design is routed again from its global routes.
 set_routing_layers -signal M2-M7 -clock M4-M7
-if {[catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message); routing every net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
-}
+detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $out/5_3_eco_antenna.rpt
 global_connect
 write_db $out/5_3_eco.odb
