@@ -83,9 +83,8 @@ $(OUT_DIR)/5_2_route.odb: $(OUT_DIR)/5_1_grt.odb
 	grep -E 'DRT-0267|Number of violations|ANT-000' $(LOG_DIR)/5_2_route.log | tail -6
 
 $(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl $(TCL_COMMON)
-	ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_extract.log; exit 1)
-	$(ROUTE_RUN) ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
-	grep -E '^eco:|Number of violations' $(LOG_DIR)/5_3_eco.log | tail -8
+	$(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
+	grep '^eco:' $(LOG_DIR)/5_3_eco.log | tail -4
 
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_3_eco.odb flow/finish.tcl constraints/shift.sdc $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
