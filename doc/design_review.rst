@@ -176,10 +176,11 @@ three lanes unless the row says otherwise.
        drops about 7% at a 50 um bump pitch.
      - minor
      - M7 straps under every M8 strap.
-     - Sign-off IR at SS with the bump sources, each revision. The base reads 3.72% on
-       VDD against 3% (``signoff-base``), at the top of the northwest leg; the drop has
-       not been judged.
-     - fails in ``signoff-base``, listed open
+     - Sign-off IR at SS with the bump sources, each revision. With M8 and M9 straps of
+       1.6 um every 12.96 um the base read 3.72% on VDD (``signoff-base``), at the top
+       of the northwest leg. With 2 um straps every 6.48 um a rail it reads 1.31% on
+       VDD and 1.00% on VSS (``base-5``), and the drop passes too (``drop-5``).
+     - passes in ``base-5`` and ``drop-5``
    * - 16
      - Tuples that arrive before the start takes effect are dropped as stale, and the
        segment waits for them forever.

@@ -185,12 +185,13 @@ The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). The grid ends in a mesh on 
 M9 at a 6.48 um pitch for each rail, with 2 um straps (the widest the deck allows),
 and the block expects its supply from
 micro-bumps on its own M9. For the IR analysis the bump script (``make bumps``) places
-16 um landings at a 50 um pitch from the die origin, VDD at (25, 25) um and VSS at
-(50, 50) um, and keeps only those whose whole pad lies inside the L. Run on the
-``base-2`` floorplan, it keeps 12 VDD and 7 VSS landings, since the VSS grid's column
-and row at 100 um put their pads over the edge of the notch. The chip's bump map should be checked
-against these positions, and VSS may need more landings. The static IR limit is 3% per
-rail, all of it for this block. IR drop has not been analyzed yet.
+16 um landings at a 50 um pitch, VDD at (12.5, 12.5) um from the die origin and VSS
+offset by 25 um in both directions, and keeps only those whose whole pad lies inside
+the L: 12 of each rail. The package does not fix this phase; it is the one that lands
+the most bumps of each rail on the L. Each landing feeds the M9 straps of its rail under
+its pad. The chip's bump map should be checked against these positions. The static IR
+limit is 3% per rail, all of it for this block. The routed base drops 1.31% on VDD and
+1.00% on VSS at SS on the workload (run ``base-5``).
 
 Scan
 ----

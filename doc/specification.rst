@@ -968,8 +968,9 @@ block is flat and fed straight from bumps on its own M9, so the whole 3% is its 
 For the analysis the supply enters only at micro-bump landings, 16 um wide at a 50 um
 pitch for each rail, with VSS offset by 25 um in both directions, and only where a whole
 pad fits inside the L. The integration notes give the landings that this leaves in the
-outline. Each SRAM draws 3 mW at full activity (estimate). IR drop has not been
-analyzed yet.
+outline. Each SRAM draws 3 mW at full activity (estimate). At SS on the workload the
+routed base drops 1.31% on VDD and 1.00% on VSS (run ``base-5``); with the earlier mesh
+of 1.6 um straps every 12.96 um it dropped 3.72% at the top of the northwest leg.
 
 Revisions
 ---------

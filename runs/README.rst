@@ -100,6 +100,47 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 57,013
      - 8,468.9
 
+   * - `base-4 <base-4.rst>`_
+     - base, 3 lanes
+     - detailed route (ECO stopped)
+     - 0.0 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 0
+     - 51,007 (placed)
+     -
+   * - `drop-4 <base-4.rst>`_
+     - drop, 3 lanes
+     - detailed route
+     - 0.0 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 0
+     - 54,193 (placed)
+     -
+   * - `base-5 <base-5.rst>`_
+     - base, 3 lanes
+     - routed, threshold ECO, fill, GDS, sign-off
+     - +4.6
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 56,016
+     - 8,449.3
+   * - `drop-5 <base-5.rst>`_
+     - drop, 3 lanes
+     - routed, threshold ECO, fill, GDS, sign-off
+     - -24.1
+     - -85.0
+     - -1.1 (FF)
+     - 0
+     - 1
+     - see base-5.rst
+     -
+
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
 froze the die from the drop's netlist.

@@ -92,8 +92,8 @@ From ``logs/5_3_eco.log`` of the base::
 The resizer took no parasitics from the SPEF and so saw one of the 19 slew
 violations (a 47-pin select net at 322 ps); it inserted no hold buffer for
 the scan links that miss hold by up to 4.7 ps at FF; and the router then
-stopped on a pin beside a new buffer. Commit edfa928 answers each: slew and
-setup repaired on global-route parasitics with a slew margin, hold buffers
-placed by script in front of each failing endpoint from the extracted
-timing, the wires of nets on cells next to new cells removed as well, and a
-full reroute from the global routes should the router stop again.
+stopped on a pin beside a new buffer. The next commits tried to answer each
+(slew repaired on estimated parasitics, hold buffers placed by script from
+the extracted timing, the wires of neighbouring nets removed, a full reroute
+as fallback); ``base-5`` records how that went and why the ECO stage went
+back to threshold swaps.
