@@ -179,7 +179,7 @@ three lanes unless the row says otherwise.
      - Sign-off IR at SS with the bump sources, each revision. With M8 and M9 straps of
        1.6 um every 12.96 um the base read 3.72% on VDD (``signoff-base``), at the top
        of the northwest leg. With 2 um straps every 6.48 um a rail it reads 1.31% on
-       VDD and 1.00% on VSS (``base-5``), and the drop passes too (``drop-5``).
+       VDD and 1.00% on VSS (``base-5``), and the drop 1.25% and 1.15% (``drop-5``).
      - passes in ``base-5`` and ``drop-5``
    * - 16
      - Tuples that arrive before the start takes effect are dropped as stale, and the

@@ -138,8 +138,8 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - -1.1 (FF)
      - 0
      - 1
-     - see base-5.rst
-     -
+     - 61,852
+     - 9,180.6
 
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_

@@ -141,3 +141,29 @@ port skew. The figures of the base:
    * - DRC, LVS, routing, equivalence, gate simulation
      - pass
      - pass
+
+The project's own scripts
+-------------------------
+
+From the same ``make signoff-check`` (``build/signoff/own/``), on the final
+databases of both revisions::
+
+    reset_xcheck: PASS
+    scan_shift (base): 8761 scan flops in 8 chains, 5 plain flops; every chain 0 mismatches; PASS
+    scan_shift (drop): 9443 scan flops in 8 chains, 5 plain flops; every chain 0 mismatches; PASS
+    vt_share: PASS, SLVT share 9.4% (base) and 9.6% (drop) within the limit of 32%
+    utilization: 49.8% (base) and 54.0% (drop) of 17398.5 um2, final cells with fill excluded
+    compare_revisions: PASS, outline, pins, SRAMs and power grid are identical
+
+Clock trees at SS, functional mode, extracted parasitics
+(``scripts/clock_tree.py``)::
+
+    base   clock      sinks SRAMs gates buffers levels  min ps mean ps  max ps skew ps OCV skew ps
+           clk         8644    10    13    1024   7-13   337.4   388.1   447.4   110.0       154.8
+           ring_clk     132     0     0      33      3   102.9   104.5   107.3     4.4        18.3
+    drop   clk         9326    10    14    1118   7-13   376.5   420.5   499.3   122.8       168.6
+           ring_clk     132     0     0      32      3   102.9   105.1   106.7     3.8        17.6
+
+No SDC sets ``set_max_transition -clock_path``, so the script reads no
+clock-path slew; sign-off's own clock-pin slew check covers it (57.1 ps at
+TT on the base).
