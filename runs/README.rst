@@ -147,4 +147,6 @@ froze the die from the drop's netlist.
 `compare_revisions <compare_revisions.rst>`_ records the floorplan comparison of
 the two revisions, and `clock_tree <clock_tree.rst>`_ the clock-tree measurements.
 `signoff-base <signoff-base.rst>`_ records the whole sign-off list on the routed
-base and the project's own scripts on its final database.
+base of ``base-3`` and the project's own scripts on its final database;
+`base-5 <base-5.rst>`_ does the same for both revisions of the current flow,
+built by ``make signoff``.

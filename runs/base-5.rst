@@ -109,7 +109,14 @@ pending list was brought up to date::
 
 ``rtl``, ``ir`` and ``slack`` failed only on pending rows under which nothing
 failed any more (``remove the row``), and ``clocks`` on such rows and on the
-port skew. The figures of the base:
+port skew. With the pending list brought up to date (commit 8399eaa and the
+drop's routing row after it), ``signoff run`` of both configurations on the
+same databases printed::
+
+    SIGNOFF OPEN jamesonite (not signed off): 26 passed; open: clocks, electrical; ...
+    SIGNOFF OPEN jamesonite_drop (not signed off): 25 passed; open: routing, slack, clocks, electrical; ...
+
+The figures of the base:
 
 .. list-table::
    :header-rows: 1
