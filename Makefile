@@ -13,8 +13,9 @@ RESTORED_MTIMES := $(shell $(PYTHON) scripts/restore_mtimes.py)
 include flow/flow.mk
 include eco/drop.mk
 include signoff.mk
+include flow/handoff.mk
 
-.PHONY: all vectors model-test bench bench-lanes mutants reset-xcheck early bumps scan-shift scan-shift-faults vt-share ci
+.PHONY: all vectors model-test bench bench-lanes mutants reset-xcheck early ci-function bumps scan-shift scan-shift-faults vt-share ci
 
 all: bench
 
@@ -39,7 +40,14 @@ bench-lanes:
 	done
 
 mutants:
-	signoff run signoff/jamesonite.toml --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
+	signoff run signoff/jamesonite.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# The bench, coverage and mutants again with the placed database of CI's flow,
+# so that both goals are judged: segment cycles from the bench, the die area
+# from the layout (the placement check measures it)
+ci-function:
+	signoff run signoff/jamesonite.toml --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D flow=build/ci -D stage=3_3_place --out $(SIGNOFF_OUT)/function
 
 # Four-state reset check (Icarus)
 reset-xcheck:
@@ -52,11 +60,12 @@ early:
 # Landing checks
 ci:
 	$(MAKE) model-test
-	$(MAKE) mutants
 	$(MAKE) drop-bench
 	$(MAKE) reset-xcheck
 	$(MAKE) ci-flow OUT_DIR=build/ci/base
 	$(MAKE) early OUT_DIR=build/ci/base
+	$(MAKE) build/ci/base/3_3_place.odb OUT_DIR=build/ci/base
+	$(MAKE) ci-function
 
 # Bump feed points for static IR, from the floorplan's power grid
 bumps: $(OUT_DIR)/2_4_pdn.odb

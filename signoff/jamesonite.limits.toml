@@ -86,3 +86,9 @@ load_ff = 4
 figure = "segment_cycles_times_lanes"
 value = "bench_segment_cycles * bench_mul_lanes"
 max = 120000
+
+# Outline, fixed at RTL freeze from the drop's scan netlist at 48% utilization:
+# a 210.60 um square box less its northeast quarter. The figure is the box.
+[[goal]]
+figure = "die_area_um2"
+max = 44352.4

@@ -4,12 +4,15 @@ design = "design.json"
 patience = 4
 
 [vars]
+# The flow's output folder and the database that is judged; CI passes its
+# own placed database (make ci)
+flow = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/base/1_synth.v"
-odb = "build/flow/base/$stage.odb"
-gds = "build/flow/base/6_final.gds"
+synth = "$flow/base/1_synth.v"
+odb = "$flow/base/$stage.odb"
+gds = "$flow/base/6_final.gds"
 
 # The table ID field is read by the drop revision only.
 [[allow]]

@@ -4,12 +4,15 @@ design = "designs/jamesonite_drop.json"
 patience = 4
 
 [vars]
+# The flow's output folder and the database that is judged; CI passes its
+# own placed database (make ci)
+flow = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/drop/1_synth.v"
-odb = "build/flow/drop/$stage.odb"
-gds = "build/flow/drop/6_final.gds"
+synth = "$flow/drop/1_synth.v"
+odb = "$flow/drop/$stage.odb"
+gds = "$flow/drop/6_final.gds"
 
 # Frozen against the base
 
