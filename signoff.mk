@@ -15,6 +15,7 @@ FLOW_MAKE = env -u OUT_DIR -u RTL_FILES $(MAKE) -f flow/flow.mk THREADS=$(THREAD
 
 signoff:
 	$(MAKE) signoff-build
+	-$(MAKE) handoff HANDOFF_TARGET=signoff
 	$(MAKE) signoff-check
 
 # Both revisions to GDS, side by side. Their detailed routes take turns
@@ -84,8 +85,11 @@ signoff-check:
 	$(OPENROAD_PYTHON) scripts/compare_revisions.py $(BASE_FINAL).odb $(DROP_FINAL).odb \
 	  > $(OWN_OUT)/compare_revisions.log 2>&1; echo "compare_revisions $$?" >> $(OWN_RESULTS)
 
+# Hand-off views against the final layout, and the two revisions' abstracts
+	$(MAKE) handoff-check-steps HANDOFF_CHECK_OUT=$(OWN_OUT)/handoff HANDOFF_RESULTS=$(OWN_RESULTS)
+
 # Verdict
 	-grep -h -E '^(utilization|clock_tree|vt_share|compare_revisions|scan_shift|reset_xcheck):' $(OWN_OUT)/*.log
 	@echo "step exit verdict"
 	@awk '{ print } $$2 != 0 { bad = 1 } /^signoff_/ && $$4 != "PASS" && $$4 != "OPEN" { bad = 1 } \
-	  END { if (NR != 12) { print "signoff: expected 12 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)
+	  END { if (NR != 23) { print "signoff: expected 23 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)

@@ -1,5 +1,6 @@
-"""Frozen floorplan of the two revisions: outline, pins, SRAMs and power grid."""
+"""Frozen floorplan of the two revisions: outline, pins, SRAMs and power grid, and their hand-off abstracts."""
 
+import argparse
 import collections
 import os
 import sys
@@ -100,6 +101,47 @@ def power_grid(block):
     return found
 
 
+# Views of one hand-off abstract, read with the kit's technology LEF
+
+def load_lef(tech_path, path):
+    for needed in (tech_path, path):
+        if not os.path.isfile(needed):
+            fail_to_read(f"no LEF {needed}")
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, tech_path)
+    lib = odb.read_lef(db, path)
+    masters = lib.getMasters() if lib is not None else []
+    if len(masters) != 1:
+        fail_to_read(f"{path} holds {len(masters)} macros, not one")
+    return masters[0]
+
+
+def abstract(master):
+    outline_view = {
+        "macro": [master.getName(), enum_name(master.getType())],
+        "size": [(master.getWidth(), master.getHeight())],
+        "origin": [tuple(master.getOrigin())],
+    }
+    obstructions = collections.Counter()
+    for box in master.getObstructions():
+        obstructions[(box.getTechLayer().getName(), *rect(box))] += 1
+    for polygon in master.getPolygonObstructions():
+        points = tuple((point.getX(), point.getY()) for point in polygon.getPolygon().getPoints())
+        outline_view[f"obstruction polygon {polygon.getTechLayer().getName()}"] = list(points)
+    signal_pins = {}
+    supply_pins = {}
+    for mterm in master.getMTerms():
+        shapes = tuple(sorted((box.getTechLayer().getName(), *rect(box))
+                              for pin in mterm.getMPins() for box in pin.getGeometry()))
+        found = supply_pins if mterm.getSigType() in ("POWER", "GROUND") else signal_pins
+        found[mterm.getName()] = (mterm.getIoType(), mterm.getSigType(), shapes)
+    return outline_view, signal_pins, supply_pins, obstructions
+
+
+def describe_obstruction(shape):
+    return f"{shape[0]} ({shape[1]}, {shape[2]}, {shape[3]}, {shape[4]})"
+
+
 # Comparison
 
 differences = []
@@ -145,18 +187,66 @@ def describe_shape(shape):
     return f"wire {shape[1]} ({shape[2]}, {shape[3]}, {shape[4]}, {shape[5]}) {shape[6]}"
 
 
-def compare_counts(section, base, drop):
+def compare_counts(section, base, drop, describe=describe_shape):
     lines = []
     for shape in sorted(set(base) | set(drop), key=str):
         if base[shape] != drop[shape]:
-            lines.append(f"{describe_shape(shape)}: {base[shape]} in base, {drop[shape]} in drop")
+            lines.append(f"{describe(shape)}: {base[shape]} in base, {drop[shape]} in drop")
     differ(section, lines)
 
 
+def compare_pins(section, base, drop):
+    """Pins by name, with the shapes that only one revision has."""
+    lines = []
+    for name in sorted(set(base) | set(drop)):
+        if name not in drop or name not in base:
+            lines.append(f"{name}: only in {'base' if name in base else 'drop'}")
+        elif base[name][:2] != drop[name][:2]:
+            lines.append(f"{name}: base {base[name][0]} {base[name][1]}, drop {drop[name][0]} {drop[name][1]}")
+        elif base[name][2] != drop[name][2]:
+            only_base = sorted(set(base[name][2]) - set(drop[name][2]))
+            only_drop = sorted(set(drop[name][2]) - set(base[name][2]))
+            lines.append(f"{name}: only in base {only_base[:2]}, only in drop {only_drop[:2]}")
+    differ(section, lines)
+
+
+def compare_abstracts(tech_path, base_path, drop_path):
+    views = {}
+    empty = []
+    for label, path in (("base", base_path), ("drop", drop_path)):
+        views[label] = abstract(load_lef(tech_path, path))
+        outline_view, signal_pins, supply_pins, obstructions = views[label]
+        if not signal_pins:
+            empty.append(f"{label} abstract has no pins")
+        if sorted(supply_pins) != list(SUPPLY_NETS):
+            empty.append(f"{label} abstract has supply pins {sorted(supply_pins)}")
+        if not obstructions:
+            empty.append(f"{label} abstract has no obstructions")
+    for message in empty:
+        print(f"compare_revisions: FAIL: {message}")
+    if empty:
+        sys.exit(1)
+
+    compare_keys("abstract outline", views["base"][0], views["drop"][0], lambda value: " ".join(str(item) for item in value))
+    compare_pins("abstract pins", views["base"][1], views["drop"][1])
+    compare_pins("abstract supply pins", views["base"][2], views["drop"][2])
+    compare_counts("abstract obstructions", views["base"][3], views["drop"][3], describe_obstruction)
+    _, signal_pins, supply_pins, obstructions = views["base"]
+    supply_shapes = sum(len(value[2]) for value in supply_pins.values())
+    print(f"compared abstracts: {len(signal_pins)} pins, {supply_shapes} supply pin shapes, "
+          f"{sum(obstructions.values())} obstruction rectangles in base")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -no_init -exit -python scripts/compare_revisions.py BASE.odb DROP.odb")
-    base_path, drop_path = sys.argv[1:]
+    parser = argparse.ArgumentParser(
+        usage="openroad -no_init -exit -python scripts/compare_revisions.py BASE.odb DROP.odb [--lef BASE.lef DROP.lef]")
+    parser.add_argument("base")
+    parser.add_argument("drop")
+    parser.add_argument("--lef", nargs=2, metavar=("BASE.lef", "DROP.lef"), help="hand-off abstracts to compare too")
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "lef",
+                                                           "asap7_tech_1x_201209.lef"))
+    args = parser.parse_args()
+    base_path, drop_path = args.base, args.drop
     base = load(base_path)
     drop = load(drop_path)
     print(f"compare_revisions: base {base_path}")
@@ -188,6 +278,8 @@ def main():
                  lambda value: f"{value[0]} at ({value[1]}, {value[2]}) {value[3]} {value[4]} halo {value[5]}")
     for name in SUPPLY_NETS:
         compare_counts(f"power grid {name}", base_grid[name], drop_grid[name])
+    if args.lef:
+        compare_abstracts(args.tech_lef, *args.lef)
 
     # Summary
     grid_shapes = sum(sum(base_grid[name].values()) for name in SUPPLY_NETS)
@@ -196,7 +288,8 @@ def main():
     if differences:
         print(f"compare_revisions: FAIL, revisions differ in {', '.join(differences)}")
         sys.exit(1)
-    print("compare_revisions: PASS, outline, pins, SRAMs and power grid are identical")
+    abstracts = " and the hand-off abstracts" if args.lef else ""
+    print(f"compare_revisions: PASS, outline, pins, SRAMs and power grid{abstracts} are identical")
 
 
 main()
