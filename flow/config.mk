@@ -36,14 +36,27 @@ export CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 25
 export CTS_EXTRA_ARGS ?=
+# Latency balance after the tree (flow/clock_balance.tcl): a subtree whose
+# latest register is this many ps or more ahead of the latest register of
+# clk gets pad buffers at its input, one for each step
+export CLOCK_PAD_BUFFER ?= BUFx2_ASAP7_75t_L
+export CLOCK_PAD_FLOOR ?= 15
 
-# Timing repair after the tree, in ps
+# Electrical repair margins, in percent of the Liberty limits (320 ps of
+# slew). The detailed router's wires run longer than the global routes: in
+# base-5 a BUFx2 net that global route passed reached 514 ps after routing.
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
+
+# Timing repair after the tree, in ps. Hold at FF lost 12 ps from global
+# route to the extracted layout in base-5 and drop-5 (5 ps margin, -7.3 ps
+# routed), and setup gained 5 to 10 ps.
 export SETUP_MARGIN ?= 10
-export HOLD_MARGIN ?= 5
+export HOLD_MARGIN ?= 15
 
 # Routing
 # Detailed route starts only when setup at global route is above this, in ps
-export ROUTE_SETUP_LIMIT ?= -60
+export ROUTE_SETUP_LIMIT ?= -5
 
 # Finishing
 export FILL_CELLS ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -25,7 +25,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit
 LOG_DIR = $(OUT_DIR)/logs
 TCL_COMMON = flow/setup.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views ci-flow signoff-early check-floorplan clean-flow
+.PHONY: synth floorplan place cts route eco finish gds ci-flow signoff-early check-floorplan clean-flow
 
 synth: $(OUT_DIR)/1_synth.v
 floorplan: $(OUT_DIR)/2_4_pdn.odb
@@ -35,7 +35,6 @@ route: $(OUT_DIR)/5_2_route.odb
 eco: $(OUT_DIR)/5_3_eco.odb
 finish: $(OUT_DIR)/6_final.odb
 gds: $(OUT_DIR)/6_final.gds
-views: $(OUT_DIR)/views/jamesonite_fast.lib
 
 $(OUT_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/config.mk
 	mkdir -p $(LOG_DIR)
@@ -59,7 +58,7 @@ $(OUT_DIR)/2_4_pdn.odb: $(OUT_DIR)/2_3_pins.odb flow/pdn.tcl $(TCL_COMMON)
 $(OUT_DIR)/3_1_global.odb: $(OUT_DIR)/2_4_pdn.odb flow/global_place.tcl $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/global_place.tcl > $(LOG_DIR)/3_1_global.log 2>&1 || (tail -20 $(LOG_DIR)/3_1_global.log; exit 1)
 
-$(OUT_DIR)/3_2_scan.odb: $(OUT_DIR)/3_1_global.odb flow/scan.tcl $(TCL_COMMON)
+$(OUT_DIR)/3_2_scan.odb: $(OUT_DIR)/3_1_global.odb flow/scan.tcl flow/scan_enable.tcl $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/scan.tcl > $(LOG_DIR)/3_2_scan.log 2>&1 || (tail -20 $(LOG_DIR)/3_2_scan.log; exit 1)
 	grep '^scan:' $(LOG_DIR)/3_2_scan.log
 
@@ -68,7 +67,7 @@ $(OUT_DIR)/3_3_place.odb: $(OUT_DIR)/3_2_scan.odb flow/place.tcl flow/report_cel
 	klayout -zz -r flow/picture.py -rd def_file=$(OUT_DIR)/3_3_place.def -rd png_file=$(OUT_DIR)/3_3_place.png -rd size=900
 	cat $(OUT_DIR)/3_3_place_cells.rpt $(OUT_DIR)/3_3_place_timing.rpt
 
-$(OUT_DIR)/4_1_cts.odb: $(OUT_DIR)/3_3_place.odb flow/cts.tcl flow/report_cells.tcl $(TCL_COMMON)
+$(OUT_DIR)/4_1_cts.odb: $(OUT_DIR)/3_3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/report_cells.tcl $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
 	grep '^cts:' $(LOG_DIR)/4_1_cts.log
 	cat $(OUT_DIR)/4_1_cts_timing.rpt $(OUT_DIR)/4_1_cts_cells.rpt
@@ -82,9 +81,12 @@ $(OUT_DIR)/5_2_route.odb: $(OUT_DIR)/5_1_grt.odb
 	$(ROUTE_RUN) ROUTE_STEP=detailed $(OPENROAD_RUN) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_route.log; exit 1)
 	grep -E 'DRT-0267|Number of violations|ANT-000' $(LOG_DIR)/5_2_route.log | tail -6
 
-$(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl $(TCL_COMMON)
-	$(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
-	grep '^eco:' $(LOG_DIR)/5_3_eco.log | tail -4
+# The ECO reroutes what it changed, so it takes the routing lock as well
+$(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl constraints/shift.sdc $(TCL_COMMON)
+	mkdir -p $(LOG_DIR)
+	ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_extract.log; exit 1)
+	$(ROUTE_RUN) ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
+	cat $(OUT_DIR)/5_3_eco.rpt
 
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_3_eco.odb flow/finish.tcl constraints/shift.sdc $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
@@ -105,14 +107,7 @@ $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
 	klayout -zz -r flow/picture.py -rd def_file=$(OUT_DIR)/6_final.def -rd png_file=$(OUT_DIR)/6_final.png -rd size=900 -rd routes=1
 
-# Hand-off views, one session per corner
-$(OUT_DIR)/views/jamesonite_slow.lib: $(OUT_DIR)/6_final.odb flow/views.tcl $(TCL_COMMON)
-	VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl > $(LOG_DIR)/7_views_slow.log 2>&1 || (tail -20 $(LOG_DIR)/7_views_slow.log; exit 1)
-
-$(OUT_DIR)/views/jamesonite_fast.lib: $(OUT_DIR)/views/jamesonite_slow.lib $(OUT_DIR)/6_final.gds
-	VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl > $(LOG_DIR)/7_views_fast.log 2>&1 || (tail -20 $(LOG_DIR)/7_views_fast.log; exit 1)
-	cp $(OUT_DIR)/6_final.gds $(OUT_DIR)/views/jamesonite.gds
-	ls $(OUT_DIR)/views
+# Hand-off views: flow/handoff.mk
 
 # CI: the flow through global placement and scan, then its checks
 ci-flow: $(OUT_DIR)/3_2_scan.odb

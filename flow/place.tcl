@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # Port buffers and design rules
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_connect
 detailed_placement
 estimate_parasitics -placement

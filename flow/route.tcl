@@ -22,7 +22,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Electrical repair, then timing, each followed by legalization and a
   # reroute of the nets it touched
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
@@ -41,6 +41,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+  # Hold buffers and moved cells can leave weak drivers on long wires
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/5_1_congestion_final.rpt
@@ -58,6 +61,24 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set file [open $out/5_1_grt_wns.txt w]
   puts $file [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   close $file
+
+  # Functional mode as sign-off reads it, and the worst paths
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set report [open $out/5_1_grt_timing.rpt w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 \
+    > $out/5_1_grt_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 \
+    >> $out/5_1_grt_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_1_grt_timing.rpt
+  puts [exec cat $out/5_1_grt_timing.rpt]
   exit
 }
 

@@ -144,6 +144,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   puts "scan: chain $chain on $clock, [llength $chains($chain)] flops"
 }
 close $report
+source flow/scan_enable.tcl
 global_connect
 
 write_db $::env(OUT_DIR)/3_2_scan.odb

@@ -38,9 +38,11 @@ proc load_timing {} {
   }
   read_sdc $::env(SDC_FILE)
 
-  # The flow leaves the test inputs free, so that the scan enable net is
-  # buffered and shift paths are repaired too. Sign-off holds them by mode.
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  # The flow leaves scan_en free, so that shift paths are repaired too.
+  # Sign-off holds it by mode. test_mode stays at 0: with it free, rst_n
+  # reaches every register through the test-mode reset bypass under the
+  # 938 ps bound, paths that exist only in shift mode at a 10 ns clock.
+  unset_case_analysis [get_ports scan_en]
 
   source $platform/setRC.tcl
 

@@ -12,7 +12,13 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCKS = ("clk", "ring_clk")
 MODES = ("func", "shift")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
+# Design targets of the clk tree (doc/specification.rst, Clock tree), in ps
+SKEW_TARGET = 60.0
+PORT_TARGET = 25.0
+SLEW_TARGET = 45.0
+CORE_INPUTS = "tuple_valid tuple_data* challenge_valid challenge_data* proof_ready"
+CORE_OUTPUTS = "tuple_ready challenge_ready proof_valid proof_data*"
 LIBERTY_GROUPS = (("AO", "211120", ".gz"), ("INVBUF", "220122", ".gz"), ("OA", "211120", ".gz"),
                   ("SIMPLE", "211120", ".gz"), ("SEQ", "220123", ""))
 SRAM_MASTER = "fakeram_256x128"
@@ -104,8 +110,10 @@ def read_design(design, args):
         tcl_call(design, "define_process_corner -ext_model_index 0 X")
         tcl_call(design, f"extract_parasitics -ext_model_file {platform}/rcx_patterns.rules")
         return "extracted from the routed layout"
+    # As the flow estimates the tree, on M5 rather than the platform's clock wire
+    tcl_call(design, "set_wire_rc -clock -layer M5")
     tcl_call(design, "estimate_parasitics -placement")
-    return "estimated from placement"
+    return "estimated from placement (clock wires as M5)"
 
 
 def measure(args):
@@ -148,6 +156,20 @@ def measure(args):
                 levels.append(depth)
                 arrivals.append(timing.getPinArrival(iterm, timing.Rise, timing.Max))
 
+            # Registers next to the core's ports: the ends of paths from its inputs and the starts of
+            # paths to its outputs
+            if clock == "clk":
+                ends = tcl_call(design, "join [lmap cell [get_fanout -flat -only_cells -endpoints_only -trace_arcs enabled "
+                                        "-from [get_ports {" + CORE_INPUTS + "}]] {get_full_name $cell}] \\n")
+                starts = tcl_call(design, "join [lmap cell [get_fanin -flat -only_cells -startpoints_only -trace_arcs enabled "
+                                          "-to [get_ports {" + CORE_OUTPUTS + "}]] {get_full_name $cell}] \\n")
+                port_cells = {name for name in (ends + "\n" + starts).splitlines() if name}
+                entry["port_arrivals"] = [timing.getPinArrival(loads[name][0], timing.Rise, timing.Max)
+                                          for name in sinks if name in loads and name.endswith("/CLK")
+                                          and name.rsplit("/", 1)[0] in port_cells]
+                entry["register_arrivals"] = [timing.getPinArrival(loads[name][0], timing.Rise, timing.Max)
+                                              for name in sinks if name in loads and name.endswith("/CLK")]
+
             latency_path = f"{os.path.splitext(args.json)[0]}_{clock}_latency.rpt"
             tcl_call(design, f"report_clock_latency -clock {clock} > {latency_path}")
             with open(latency_path) as handle:
@@ -164,7 +186,13 @@ def measure(args):
                 "arrivals": arrivals,
             })
 
-            # Slew at every pin of the tree, drivers included
+            # Slew at the clock pins of registers, SRAMs and gates
+            worst = (0.0, "")
+            for net in nets:
+                for iterm in net.getITerms():
+                    if iterm.isInputSignal() and iterm.getMTerm().getName() in ("CLK", "clk"):
+                        worst = max(worst, (timing.getPinSlew(iterm, timing.Max), iterm_name(iterm)))
+            entry["worst_slew"] = worst
             if clock in limits:
                 worst = (0.0, "")
                 over = []
@@ -248,6 +276,8 @@ def main():
     parser.add_argument("--spef", help="parasitics of a routed database (default: extracted, or estimated if unrouted)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "clock"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--report-only", action="store_true",
+                        help="report missed design targets without failing (estimates before routing)")
     parser.add_argument("--measure", action="store_true", help=argparse.SUPPRESS)
     parser.add_argument("--sdc", help=argparse.SUPPRESS)
     parser.add_argument("--slew-limits", default="{}", help=argparse.SUPPRESS)
@@ -265,6 +295,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     limits = {mode: slew_limits(args.sdc_pattern.format(mode=mode)) for mode in MODES}
     problems = []
+    misses = []
 
     # Insertion delay and skew at the stated corner and mode
     stated = run_worker(args, args.corner, args.mode, limits[args.mode])
@@ -305,7 +336,31 @@ def main():
                      f"{entry['buffers']:>7} {levels:>6} {min(late):>7.1f} {statistics.mean(late):>7.1f} "
                      f"{max(late):>7.1f} {max(late) - min(late):>7.1f} {ocv_skew:>11.1f}")
     lines.append("")
-    lines.append("The specification sets no limit on skew or insertion delay.")
+
+    # Design targets of the clk tree
+    clk_entry = stated["clocks"].get("clk", {})
+    registers = [picoseconds(value) for value in clk_entry.get("register_arrivals", [])]
+    ports = [picoseconds(value) for value in clk_entry.get("port_arrivals", [])]
+    if not registers or not ports:
+        problems.append("clk: no register or port-register arrivals for the design targets")
+    else:
+        typical = stated if args.corner == "TT" and args.mode == "func" else run_worker(args, "TT", "func", limits["func"])
+        slew, slew_pin = typical["clocks"]["clk"]["worst_slew"]
+        mean = statistics.mean(registers)
+        skew = max(registers) - min(registers)
+        port_offsets = [abs(value - mean) for value in ports]
+        port_over = sum(1 for value in port_offsets if value > PORT_TARGET)
+        rows = [(f"register skew at {args.corner}", SKEW_TARGET, skew, f"{len(registers)} registers, "
+                 f"{min(registers):.1f} to {max(registers):.1f} ps", skew <= SKEW_TARGET),
+                (f"port registers from the mean at {args.corner}", PORT_TARGET, max(port_offsets),
+                 f"{port_over} of {len(ports)} over, mean {mean:.1f} ps", port_over == 0),
+                ("clock-pin slew at TT", SLEW_TARGET, picoseconds(slew), plain(slew_pin), picoseconds(slew) <= SLEW_TARGET)]
+        lines.append(f"{'clk design target':<38} {'target ps':>9} {'measured ps':>11}  result")
+        for name, target, value, detail, met in rows:
+            lines.append(f"{name:<38} {target:>9.1f} {value:>11.1f}  {'met' if met else 'MISSED'} ({detail})")
+            if not met:
+                misses.append(f"{name}: {value:.1f} ps against a target of {target:.1f} ps")
+    lines.append("")
 
     # Clock-path slew at every corner and mode, where the SDC sets a limit
     if not any(limits.values()):
@@ -339,9 +394,11 @@ def main():
     print(f"clock_tree: table in {report}")
     for problem in problems:
         print(f"clock_tree: FAIL: {problem}")
-    if problems:
+    for miss in misses:
+        print(f"clock_tree: {'missed' if args.report_only else 'FAIL'}: {miss}")
+    if problems or (misses and not args.report_only):
         sys.exit(1)
-    print("clock_tree: PASS")
+    print("clock_tree: PASS" if not misses else "clock_tree: REPORTED, design targets missed")
 
 
 if __name__ == "__main__":
