@@ -1,15 +1,18 @@
 Jamesonite-GKR integration notes
 ================================
 
-The chip carries 16 Jamesonite-GKR engines, each a flat hard block named
-``jamesonite`` with ten SRAMs inside. An engine sits between three neighbours: the NoC
-router that streams tuples to it, the transcript hash unit that abuts it in its notch,
-and the register ring that links all 16 engines to one ring master. Both revisions
-(base and table-ID drop) have the same outline, pins and ports, so the tile and both
-neighbours take either one unchanged. Ports, beats, registers and the reset rules are
-specified in the Jamesonite-GKR interface document, and the design itself in the
-Jamesonite-GKR specification. This note covers what the chip team needs to place and
-connect the block.
+The chip carries 16 Jamesonite-GKR engines, each a flat hard block named ``jamesonite`` with
+ten SRAMs inside. An engine sits between three neighbours: the NoC router that streams
+tuples to it, the transcript hash unit that abuts it in its notch, and the register ring
+that links all 16 engines to one ring master. The block comes in two revisions, the base
+and the table-ID drop. Both have the same outline, pins, ports and view names, so the tile
+and both neighbours take either one unchanged. Ports, beats, registers and the reset rules
+are specified in the Jamesonite-GKR interface document, and the design itself in the
+Jamesonite-GKR specification. These notes cover what the chip team needs to place,
+connect, supply and time the block.
+
+Measured figures are from the last sign-off runs, ``base-5`` and ``drop-5``, and every
+table of them names its run. Neither revision is signed off yet (see Status).
 
 Instantiation
 -------------
@@ -37,7 +40,165 @@ are fixed in the package of each revision, and software reads both from CAPABILI
    * - ``challenge_*``, ``proof_*``
      - the transcript hash unit
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - the chip's scan controller, tied low in functional use
+     - the chip's scan controller, ``scan_en`` and ``test_mode`` low in functional use
+
+Outline
+-------
+
+The block is an L, a 210.60 x 210.60 um box less its northeast quarter (105.30 x
+105.30 um), which is left for the transcript hash unit. The L covers 33,264 um2. The die
+is drawn as a six-point polygon with its origin at the southwest corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vertex
+     - x (um)
+     - y (um)
+   * - southwest corner
+     - 0
+     - 0
+   * - northwest corner
+     - 0
+     - 210.60
+   * - north end of the notch
+     - 105.30
+     - 210.60
+   * - inner corner
+     - 105.30
+     - 105.30
+   * - east end of the notch
+     - 210.60
+     - 105.30
+   * - southeast corner
+     - 210.60
+     - 0
+
+The core is inset by 1.08 um from every edge, the two edges of the notch included. The
+abstract's SIZE is the bounding box, and its obstructions cover the L on every layer, so
+the chip places and routes nothing over the block while the notch stays free.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.2 um rectangle on the track grid of its layer, reaching
+0.2 um into the die from its edge. Each interface has an edge of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pins
+   * - west
+     - ``tuple_*``
+     - M4
+     - 130
+   * - south, western half
+     - ``ring_*``, ``scan_*``, ``test_mode``, ``rst_n``, ``clk``
+     - M5
+     - 124
+   * - notch west (x = 105.30 um)
+     - ``challenge_*``
+     - M4
+     - 130
+   * - notch south (y = 105.30 um)
+     - ``proof_*``
+     - M5
+     - 130
+
+Within an edge the pins are ordered by port and bit from the low end of the edge, and
+spread over the edge's free span. The position, direction, layer and interface of each of
+the 514 pins are listed in the Jamesonite-GKR pin list. ``make pin-table`` generates it
+from the base's hand-off DEF and fails unless the drop's DEF has the same outline and
+the same pins. The challenge pins are the densest, on every second or third M4 track
+over the 17.4 um of the notch's west edge below the northwest SRAMs, so the transcript
+unit's matching pins should line up with them one to one.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use in the block
+   * - M1, M2
+     - cell pins and the rails of the rows
+   * - M2 to M7
+     - signal routing, clock nets on M4 to M7 only
+   * - M4, M5
+     - signal pins
+   * - M5, M6, M7
+     - straps of the core grid, 5.4, 5.4 and 10.8 um apart
+   * - M8, M9
+     - power mesh only, 2 um straps every 6.48 um for each rail, M8 horizontal and M9
+       vertical
+   * - M9
+     - the supply pins ``VDD`` and ``VSS``
+
+No signal or clock net of the block uses M8 or M9.
+
+Power and bumps
+---------------
+
+The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). Each supply pin is the set of the
+rail's 32 vertical M9 straps, 2 um wide, and the VDD and VSS straps alternate 3.24 um
+apart. The straps west of the notch run the full height of the L, and those east of it
+stop below the notch. The block expects its supply from micro-bumps on its own M9.
+
+For the IR analysis the bump script (``make bumps``) places 16 um landings at a 50 um
+pitch for each rail, with VSS offset from VDD by 25 um in both directions, and keeps only
+those whose whole pad lies inside the L. Each landing feeds the M9 straps of its rail
+under its pad. The package does not fix this phase. We chose the one that lands the most
+bumps of each rail on the L, 12 of each. The chip's bump map must put landings of the same
+rails at the same places, or the IR analysis must be repeated with the chip's map.
+
+.. list-table:: Bump centres, from the die origin
+   :header-rows: 1
+
+   * - rail
+     - y (um)
+     - x (um)
+   * - VDD
+     - 12.5 and 62.5
+     - 12.5, 62.5, 112.5, 162.5
+   * - VDD
+     - 112.5 and 162.5
+     - 12.5, 62.5
+   * - VSS
+     - 37.5 and 87.5
+     - 37.5, 87.5, 137.5, 187.5
+   * - VSS
+     - 137.5 and 187.5
+     - 37.5, 87.5
+
+The specification limits static IR drop to 3% of the supply per rail (18.9 mV). The block
+is flat and is fed straight from bumps on its own M9, so the specification gives the whole
+3% to the block. That holds only while the bumps land on the block as above. Any grid,
+redistribution layer or package drop of the chip between the bumps and the block adds to
+the block's own drop, and the two must then share the 3%.
+
+The analysis takes each SRAM at 3 mW at full activity, the specification's estimate
+(``[power]`` of the sign-off limits), since the SRAM model has only a typical view and no
+power of its own. The IR and power figures below rest on that model and are estimates.
+
+.. list-table:: Static IR drop at SS on the workload, and power
+   :header-rows: 1
+
+   * - figure
+     - ``base-5``
+     - ``drop-5``
+   * - VDD drop (at most 3%)
+     - 1.31% (8.23 mV), at (101.41, 133.65) um
+     - 1.25% (7.86 mV), at (101.41, 209.25) um
+   * - VSS drop (at most 3%)
+     - 1.00% (6.30 mV), at (107.73, 20.52) um
+     - 1.15% (7.22 mV), at (108.32, 15.12) um
+   * - power of the block
+     - 87.9 mW
+     - 90.7 mW
 
 Clocks and resets
 -----------------
@@ -58,61 +219,48 @@ Clocks and resets
      - 10 ns
      - asynchronous to ``clk``
 
-``rst_n`` may be asserted and released at any time. It must stay low for at least four
-ring cycles (20 ns in functional mode, 40 ns in shift mode) so that the ring side sees
-it. ``ring_rst_n`` is synchronous to ``ring_clk`` and must be driven by the ring master
-to every node in the same ring cycle, for at least four ring cycles. A node takes a flit
-in the first ring cycle after ``ring_rst_n`` ends. Note that a ring reset does not stop a
-running segment, and a core reset does not disturb the ring, because the node keeps
-forwarding other nodes' flits through a core reset.
+The chip may supply ``clk`` and ``ring_clk`` from unrelated sources, with any phase and
+any ratio. Only register accesses cross between the two, on a four-phase handshake
+behind two-flop synchronizers, and the block's constraints bound those paths to one core
+cycle instead of timing them. The chip needs no timing between the two clocks.
 
-With ``test_mode`` high, ``rst_n`` bypasses its synchronizer and resets the core in the
-same cycle, so a tester controls it. ``test_mode`` must be low in functional use.
+Both resets are applied synchronously, because ASAP7 scan flops have no asynchronous
+reset, so both clocks must run while either reset is asserted.
 
-Ring node number
-----------------
+* ``rst_n`` is asynchronous and may be asserted and released at any time. It must stay
+  low for at least four ring cycles (20 ns in functional mode, 40 ns in shift mode), so
+  that the ring side sees it. If ``ring_clk`` runs slower than 5 ns, the rule is four of
+  its cycles.
+* ``ring_rst_n`` is synchronous to ``ring_clk``. The ring master must drive it to every
+  node in the same ring cycle and hold it for at least four ring cycles. A node takes a
+  flit in the first ring cycle after the reset ends.
+* Both may be asserted together, and each must then meet its own length.
 
-``ring_node_id`` gives the node number (0 to 15) that a request must carry in bits
-43:40 to reach this engine, and that the engine puts in its responses. Every engine on
-the ring needs its own number. The port is tied off at the top but is timed like a ring
-input (2.5 ns), so a tie cell anywhere near the south edge is fine. The ring has no
-back-pressure, and every node adds one ring cycle to a flit that passes through it.
+A ring reset does not stop a running segment, and a core reset does not disturb the ring,
+because the node keeps forwarding other nodes' flits through a core reset. With
+``test_mode`` high, ``rst_n`` bypasses its synchronizer and resets the core in the same
+cycle, so that a tester controls it.
 
-Starting a segment
-------------------
-
-A segment starts with a ring write of the segment number and epoch to START. The ring
-response to that write comes back only after the engine has left idle. The tuple source
-must wait for that response before it sends the segment's tuples, because until then
-the engine drops every tuple as stale, and a segment that misses a tuple never ends.
-Tuples carry the segment number and epoch in bits 127:104, and the engine takes only
-those that match the START.
-
-The transcript side needs no such care. The engine sends START on the proof link, drops
-every challenge beat until the matching ECHO, and takes the segment's challenges in link
-order from then on. ``challenge_ready`` may stay low for thousands of cycles, because the
-engine keeps GAMMA at the head of the link for the whole ingest and each round challenge
-through its fold pass. A segment takes 30,723 cycles in the base and 31,759 in the drop
-at three lanes with a 32-cycle transcript (``drop-bench`` run), against a bound of
-40,000.
-
-Link timing
+Port timing
 -----------
 
 Every output and every ready comes straight from a flop, and every valid/ready input
-lands in a two-entry skid buffer, so the outside of each port may use the whole budget.
+lands in a two-entry skid buffer, so the logic outside a port may use its whole budget.
+The budgets are input and output delays against the block's own clock at the register
+nearest its mean clock arrival. The block's clock latency is therefore carried by the
+timing models and not by the budgets.
 
-.. list-table::
+.. list-table:: Port budgets, ``constraints/func.sdc`` and ``constraints/shift.sdc``
    :header-rows: 1
 
    * - ports
      - clock
-     - input and output delay, functional
+     - input and output delay, max (min 0)
      - load
    * - ``tuple_*``
      - ``clk``
      - 516 ps
-     - 10 fF
+     - 10 fF on ``tuple_ready``
    * - ``challenge_*``, ``proof_*``
      - ``clk``
      - 330 ps
@@ -121,96 +269,144 @@ lands in a two-entry skid buffer, so the outside of each port may use the whole 
      - ``ring_clk``
      - 2.5 ns
      - 4 fF
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional mode
      - ``clk``
-     - 281 ps (30%), idle
+     - 281 ps (30% of the period), idle
      - 4 fF
-   * - ``scan_in[7]``, ``scan_out[7]``
+   * - ``scan_in[7]``, ``scan_out[7]``, functional mode
      - ``ring_clk``
-     - 1.5 ns (30%), idle
+     - 1.5 ns, idle
      - 4 fF
    * - every port, shift mode
      - both at 10 ns
      - 3.0 ns
      - as above
 
-Inputs are driven by ``BUFx4_ASAP7_75t_L``. ``rst_n`` only has to reach its
-synchronizer within one core cycle (938 ps), with no hold check. Register accesses
-cross between ``clk`` and ``ring_clk`` inside the block on a four-phase handshake, and
-those paths are bounded to one core cycle.
+Every input is driven by a ``BUFx4_ASAP7_75t_L``. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps, with 5% on-chip variation. ``rst_n`` only has to reach its synchronizer
+within one core cycle (938 ps in functional mode, 3 ns in shift mode), with no hold check.
 
-Outline and pins
-----------------
+The clock reaches the registers of the block at these times after the clock port, from
+sign-off (functional mode, extracted parasitics). The port registers are the flops behind
+the ports, and sign-off allows them 5% of the period (46.9 ps) from the mean.
 
-The block is an L. Its bounding box is 210.60 x 210.60 um, and the northeast quarter
-(105.30 x 105.30 um) is left for the transcript hash unit, so the L covers 33,264 um2.
-The die is drawn as a six-point polygon with its origin at the southwest corner. The
-core is inset by 1.08 um on every side.
-
-.. list-table::
+.. list-table:: Clock arrival at the registers
    :header-rows: 1
 
-   * - edge
-     - ports
-     - layer
-     - pins
-   * - west, from the south corner to below the northwest SRAMs
-     - ``tuple_*``
-     - M4
+   * - clock, corner
+     - ``base-5``: mean, farthest port register from it
+     - ``drop-5``: mean, farthest port register from it
+   * - ``clk``, SS
+     - 363.0 ps, 47.9 ps
+     - 393.7 ps, 55.1 ps
+   * - ``clk``, TT
+     - 270.4 ps, 42.4 ps
+     - 293.6 ps, 55.3 ps
+   * - ``clk``, FF
+     - 218.1 ps, 39.1 ps
+     - 236.5 ps, 55.7 ps
+   * - ``ring_clk``, SS
+     - 97.4 ps, 2.5 ps
+     - 98.0 ps, 1.5 ps
+   * - ``ring_clk``, TT
+     - 72.7 ps, 2.2 ps
+     - 73.1 ps, 1.2 ps
+   * - ``ring_clk``, FF
+     - 58.4 ps, 2.2 ps
+     - 58.7 ps, 1.2 ps
+
+Note that the drop's ``clk`` latency is about 31 ps longer than the base's at SS. A chip
+clock tree balanced to one revision's latency must be rebalanced for the other.
+
+The Liberty models carry no on-chip variation, because ``write_timing_model`` sets the
+derates aside. A chip-level derate then covers the clock-to-output arcs but not the
+setup and hold values at the inputs, which are optimistic by 5% of the clock latency and
+of the data delay behind each port, 21 to 42 ps at SS on the ports we sampled (run
+record ``handoff``). Each arc holds the latest path, so the earliest clock-to-output of a
+port can be up to 5% shorter than its table, and hold into the neighbours must allow for
+that.
+
+Scan and test mode
+------------------
+
+Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold
+``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses a clock. Every flop
+is a scan flop except the five first stages of the synchronizers. The chains are
+stitched by location after placement, so each revision has its own order and lengths:
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each, ``base-5``
+     - flops each, ``drop-5``
+   * - 0 to 6
+     - ``clk``
+     - 1,233
+     - 1,330 or 1,331
+   * - 7
+     - ``ring_clk``
      - 130
-   * - notch, west inner edge (x = 105.30 um), below the northwest SRAMs
-     - ``challenge_*``
-     - M4
      - 130
-   * - notch, south inner edge (y = 105.30 um)
-     - ``proof_*``
-     - M5
-     - 130
-   * - south, western half only
-     - ``ring_*``, ``scan_*``, ``test_mode``, ``rst_n``, ``clk``
-     - M5
-     - 124
 
-Pins are 0.024 x 0.2 um on the layer's track grid, spread evenly over each edge and
-ordered by prefix, port name and bit from the low end of the edge. The LEF of the
-hand-off views has the exact positions. The challenge pins are the densest, on about
-every third M4 track over some 18 um, so the transcript unit's matching pins should
-line up with them one to one. Signals route on M2 to M7 and clocks on M4 to M7, so M8
-and M9 carry only the power mesh.
+In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
+``scan_en`` also opens every clock gate, and ``test_mode`` takes ``rst_n`` past its
+synchronizer. Both must be low in functional use. A shift simulation of the final
+netlist of each revision passes through every chain with no mismatch
+(``scripts/scan_shift.py`` in ``make signoff``). No test patterns beyond shift have been
+generated, and the chip's patterns must be made for the revision it carries.
 
-Power and bumps
----------------
+Ring node number
+----------------
 
-The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). The grid ends in a mesh on M8 and
-M9 at a 6.48 um pitch for each rail, with 2 um straps (the widest the deck allows),
-and the block expects its supply from
-micro-bumps on its own M9. For the IR analysis the bump script (``make bumps``) places
-16 um landings at a 50 um pitch, VDD at (12.5, 12.5) um from the die origin and VSS
-offset by 25 um in both directions, and keeps only those whose whole pad lies inside
-the L: 12 of each rail. The package does not fix this phase; it is the one that lands
-the most bumps of each rail on the L. Each landing feeds the M9 straps of its rail under
-its pad. The chip's bump map should be checked against these positions. The static IR
-limit is 3% per rail, all of it for this block. The routed base drops 1.31% on VDD and
-1.00% on VSS at SS on the workload (run ``base-5``).
+``ring_node_id`` gives the node number (0 to 15) that a request must carry in bits
+43:40 to reach this engine, and that the engine puts in its responses. Every engine on
+the ring needs its own number. The port is tied off at the top but is timed like a ring
+input (2.5 ns), so a tie cell anywhere near the south edge is fine. Its four pins sit
+between ``ring_in_valid`` and ``ring_out_data``. The ring has no back-pressure, and every
+node adds one ring cycle to a flit that passes through it.
 
-Scan
-----
+Starting a segment
+------------------
 
-Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
-hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses a clock.
-Every flop is a scan flop except the five first stages of the synchronizers. In shift
-mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. ``scan_en``
-also opens every clock gate. The chains are stitched by location after placement, so
-their order and length come with the netlist. In the ``base-2`` run, on an earlier RTL,
-the core chains held 1,297 or 1,298 flops and the ring chain 132. A shift simulation
-through every chain has not been run yet.
+A segment starts with a ring write of the segment number and epoch to START. The ring
+response to that write comes back only after the engine has left idle. The tuple source
+must wait for that response before it sends the segment's tuples, because until then the
+engine drops every tuple as stale, and a segment that misses a tuple never ends. Tuples
+carry the segment number and epoch in bits 127:104, and the engine takes only those that
+match the START.
+
+The transcript side needs no such care. The engine sends START on the proof link, drops
+every challenge beat until the matching ECHO, and takes the segment's challenges in link
+order from then on. ``challenge_ready`` may stay low for thousands of cycles, because the
+engine keeps GAMMA at the head of the link for the whole ingest and each round challenge
+through its fold pass.
+
+Base and drop
+-------------
+
+The two revisions are interchangeable in the floorplan. Outline, pins, SRAM placement and
+power grid are identical in the databases (``scripts/compare_revisions.py``) and in the
+abstracts (``make handoff-check``). Both views carry the cell name ``jamesonite`` and the
+same file names, so the chip switches revision by taking the other view folder,
+``build/handoff/base`` or ``build/handoff/drop``. The two cannot sit in one library.
+
+What changes with the revision:
+
+* the netlist, the layout and the timing models, with the clock latency above,
+* the scan chain lengths above, and so the test patterns,
+* the fingerprint, which in the drop includes the table ID in tuple bits 103:96, so the
+  transcript and the verifier must use the multi-table format with the drop,
+* CAPABILITY bits 7:4, which software reads to tell the two apart.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of the base, and ``make views REV=drop`` those of the
-drop. Both run the flow to the final database first if needed. The views are written
-to ``build/flow/base/views/`` and ``build/flow/drop/views/``:
+``make handoff`` writes the views of both revisions from their final databases
+(``6_final.odb``, ``.def``, ``.gds`` and ``.spef`` in ``build/flow/base`` and
+``build/flow/drop``) into ``build/handoff/base`` and ``build/handoff/drop``. Each folder
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -218,48 +414,100 @@ to ``build/flow/base/views/`` and ``build/flow/drop/views/``:
    * - file
      - contents
    * - ``jamesonite.gds``
-     - layout (the SRAMs are empty cells, since the kit has no layout for them)
+     - layout, streamed from the final DEF (the SRAMs are empty cells, because the kit has
+       no layout for them)
    * - ``jamesonite.lef``
-     - abstract with pins and blockages
+     - abstract with the outline, the signal pins, the supply pins on M9 and obstructions
+       over the L on every layer
+   * - ``jamesonite.odb``, ``jamesonite.def``
+     - final database and DEF, fill included
    * - ``jamesonite.v``
-     - final netlist with scan chains
-   * - ``jamesonite_slow.lib``, ``jamesonite_fast.lib``
-     - timing models at SS and FF, from the functional constraints without the port
-       driver
-   * - ``jamesonite_slow.spef``, ``jamesonite_fast.spef``
-     - extracted parasitics at each corner
+     - gate-level netlist without fill and taps
+   * - ``jamesonite_physical.v``
+     - gate-level netlist with fill, taps and supply connections
+   * - ``jamesonite_ss.lib``, ``jamesonite_tt.lib``, ``jamesonite_ff.lib``
+     - timing models of the functional mode at SS, TT and FF, with ``VDD`` and ``VSS``
+       as ``pg_pin`` groups
+   * - ``jamesonite_ss.spef``, ``jamesonite_tt.spef``, ``jamesonite_ff.spef``
+     - parasitics, one extraction under three names, because the kit has one RC model
    * - ``jamesonite_func.sdc``, ``jamesonite_shift.sdc``
-     - the block's constraints in each mode
+     - constraints of each mode as sign-off reads them
+   * - ``jamesonite_func_model.sdc``
+     - the functional constraints that the models were written with, without port
+       drivers and loads
+   * - ``jamesonite_func_setup_ss.rpt``, ``jamesonite_shift_setup_ss.rpt``,
+       ``jamesonite_func_hold_ff.rpt``, ``jamesonite_shift_hold_ff.rpt``
+     - setup at SS and hold at FF in each mode
+   * - ``manifest.rst``
+     - generated last: the revision, the make target, the commit, the source databases
+       with their sizes and dates, and the size and SHA-256 of every file, with notes on
+       the models
 
-None of these views has been built yet, because no run has gone past placement.
+``make handoff-check`` checks the views of both revisions, and ``make pin-table``
+writes the pin list from them. Both read ``build/handoff`` unless ``HANDOFF_DIR`` names
+another folder.
+
+Checks on the views
+-------------------
+
+The views of ``base-5`` and ``drop-5`` were built and checked with ``make handoff`` and
+``make handoff-check`` (run record ``handoff``). Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it compares
+   * - ``scripts/check_lef.py``
+     - the abstract's SIZE, obstruction polygons and every pin against the final DEF
+   * - ``scripts/check_liberty_ports.py``
+     - pins, directions, bus ranges and ``pg_pin`` groups of the three models against the
+       netlists
+   * - ``scripts/check_liberty_timing.py``, at SS, TT and FF
+     - setup, hold and clock-to-output at 26 ports of the five interfaces, from the model
+       and from the routed database with its SPEF, within 3 ps
+   * - ``scripts/compare_revisions.py --lef``
+     - the two databases and the two abstracts
+
+These were not checked:
+
+* The GDS is the flow's stream. It is not compared with the DEF or the abstract here,
+  and its DRC and LVS are sign-off's.
+* The models cover the functional mode only. Scan shift at the chip level rests on the
+  shift SDC and its reports.
+* The abstract obstructs every layer over the whole L, so it shows nothing of the SRAM
+  placement.
+* The timing check samples 26 of the 514 ports.
+* ``make handoff`` has not yet run inside ``make signoff``, and the views of
+  ``base-5`` and ``drop-5`` were built from links to their databases.
 
 Status
 ------
 
-Nothing is signed off yet. What has been run on the current RTL, and what has not:
+Neither revision is signed off. Sign-off of ``base-5`` and ``drop-5`` ends in SIGNOFF
+OPEN for each, with these items open:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state
-   * - testbench, twelve runs, both revisions at three, four and five lanes
-     - passes (``drop-bench`` run and ``make bench``)
-   * - reference model tests
-     - pass
-   * - four-state reset check
-     - passes (``reset_xcheck`` run)
-   * - flow checks through global placement, early sign-off, SLVT share (10.5%)
-     - pass on the placed base of ``base-2``, an earlier RTL in a 212.76 um box
-   * - outline
-     - frozen at 210.60 um (``outline`` run)
-   * - setup at SS after placement, ideal clocks
-     - +2.4 ps in ``base-2``
-   * - clock tree, routing, hold, the fast corner, routed timing
-     - not yet run
-   * - static IR drop, power, DRC, LVS
-     - not yet run
-   * - drop placement and routing, outline and pin comparison between revisions
-     - not yet run
-   * - scan shift simulation, coverage, equivalence
-     - not yet run
+     - ``base-5``
+     - ``drop-5``
+   * - setup at SS, functional mode
+     - met, +4.6 ps
+     - -24.1 ps, 16 endpoints
+   * - hold at FF
+     - met, +0.3 ps
+     - -1.1 ps on one scan link
+   * - port registers from the mean clock arrival (see Port timing)
+     - over at SS
+     - over at every corner
+   * - clock-pin slew at TT (at most 60 ps)
+     - met
+     - 241 ps on one gated branch
+   * - signal slew (at most 320 ps)
+     - 28 to 39 pins over, up to 514 ps
+     - up to 896 ps on scan-enable pins
+   * - routing
+     - clean
+     - one M2 spacing to the notch at (105.29, 137.61) um

@@ -126,6 +126,35 @@ one shared adder in the corner datapath, where the array's results arrive. Each 
 closes its 4 x 31-bit end-around-carry add in that one cycle. This is one of the two
 tightest path groups of the placed base (2 to 6 ps left in ``base-2``, ideal clocks).
 
+On the routed databases, timed with their SPEF at SS in the functional mode with the test
+inputs low, the registers that this adder feeds end as follows:
+
+.. list-table:: Worst setup slack at SS behind the shared adder
+   :header-rows: 1
+
+   * - registers (124 each)
+     - ``base-5``
+     - ``drop-5``
+   * - round sums, ``u_datapath.round_sum[2]``
+     - +48.9 ps
+     - -9.8 ps, 4 negative
+   * - tree sums, ``u_datapath.tree_sum0[2]``
+     - +15.3 ps
+     - -3.9 ps, 2 negative
+   * - tree sums, ``u_datapath.tree_sum1[2]``
+     - +28.9 ps
+     - -1.5 ps, 1 negative
+   * - write bus, ``u_datapath.write_data``
+     - +23.9 ps
+     - -2.7 ps, 3 negative
+
+The base meets setup at all 496. In the drop, ten of them are among its 16 failing
+endpoints (its worst, -24.1 ps, ends at the array's inputs). The drop's worst round-sum
+path starts at ``u_sequencer.pipe_leaf[15]_reg``, the negate select, whose clock arrives
+at 474 ps, while the round-sum register behind its two gates is clocked at 341 ps. With
+the two clocks equal the path would pass, so the miss comes from the clock tree and not
+from the depth of the add.
+
 Units
 -----
 
@@ -394,6 +423,14 @@ at P = 3. That leaves two cycles of margin, one in the drop at P = 3. The leg-mo
 register could still be removed if routed timing allows it, which would give one cycle
 more.
 
+On the frozen RTL (b7ac2f7) every fold in the twelve bench runs writes back exactly 14
+cycles after the macro read of its first word in the base, and 15 in the drop at P = 3.
+There is no spread, because nothing can delay a launched fold. We measure this with a
+monitor bound into the sequencer (``tb/fold_latency.sh``), outside sign-off, whose bench
+may not look inside the design. Note that the RTL assertion counts from the read command,
+one cycle before the macro read. Its count is 15 and 16, so by that count the drop meets
+the bound with no cycle to spare.
+
 A queue at the array would stretch this. In the last round of a layer nine fold jobs
 reach the array within 13 cycles, and queued, the ninth would write 25 cycles after its
 read (31 at P = 3). A fold is therefore launched only when the ledger has granted its
@@ -604,6 +641,58 @@ flops of the corner. Every wrapper ORs the inverted reset into its enable, so th
 runs while the domain is in reset and every gated flop sees its synchronous reset. SE
 is driven by ``scan_en``, which opens every gate in shift mode.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree reaches about 8,600 registers in the base and 9,300 in the drop, the
+ten SRAMs and the clock gates. Its design targets come from the period and from what
+sign-off holds the tree to:
+
+.. list-table:: Design targets of the ``clk`` tree
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - skew at the registers, SS (latest less earliest late arrival)
+     - 60 ps
+     - about 6% of the 938 ps period. In ``base-5`` and ``drop-5`` the tree had 110 and
+       123 ps, and the drop missed setup by 24 ps on a path launched 95 ps after its
+       gated capture.
+   * - port registers from the mean register arrival, SS
+     - 25 ps
+     - port budgets count from the mean arrival, and sign-off allows 5% of the period
+       (46.9 ps). Half of that leaves room for the step from placement estimates to
+       the extracted layout.
+   * - clock-pin slew, TT
+     - 45 ps
+     - sign-off's limit is 60 ps. The drop's routed tree had 32 pins at 241 ps on one
+       branch net.
+
+``scripts/clock_tree.py`` prints these three figures against their targets for every
+database it reads. After the clock-tree stage the figures are estimates from placement
+(clock wires as M5), and the script only reports them. At sign-off it reads the final
+SPEF and fails on a missed target.
+
+The tree is built in four steps (``flow/cts.tcl`` and ``flow/clock_balance.tcl``):
+
+1. The tree builder makes an H-tree of ``BUFx12_ASAP7_75t_L`` for the registers and one
+   below each clock gate, with leaves of at most 16 sinks within 25 um.
+2. The SRAM clock pins are taken off the builder's macro tree, and each SRAM gets a
+   ``BUFx12`` of its own on the net that feeds the nearest register leaf.
+3. Registers that the builder hangs directly on a branch net, beside other tree cells,
+   get leaf buffers of their own (groups of at most 16 within 25 um). Before this step
+   such registers arrived 60 to 90 ps early and could not be delayed apart from their
+   branch.
+4. From the root down, every subtree whose latest register arrives 15 ps or more before
+   the latest register of ``clk`` gets ``BUFx2_ASAP7_75t_L`` pad buffers at its input,
+   one for each 15 ps. A branch that is early as a whole is padded at its top, which for
+   a gated branch means ahead of its gate, so the gate sits as deep as its registers
+   need. Nested gates, ungated registers and the port registers all end within about one
+   pad step of the latest register, so no group needs a rule of its own.
+
+Setup and hold repair run only after step 4, against the balanced tree.
+
 Core reset
 ~~~~~~~~~~
 
@@ -723,6 +812,14 @@ Our own scripts do the work instead:
   and ordered in a serpentine over 5.4 um strips, south to north. The ``clk`` flops are
   cut into seven equal runs. The tie cell on each ``scan_out`` is removed and a buffer
   from the chain's last flop drives the port.
+* Right after stitching, ``scan_en`` gets a buffer tree by location
+  (``flow/scan_enable.tcl``), which placement legalizes before the clock tree is
+  built. The buffers that timing-driven global placement put on the net are removed
+  first. Groups of at most 24 SE pins within 30 um each get a ``BUFx4_ASAP7_75t_L``
+  at their centre, groups of at most 12 of those within 70 um a ``BUFx8``, and groups
+  of at most 8 of those within 150 um a ``BUFx12``. The port's input buffer drives
+  the top level. In ``drop-5``, where the resizer alone buffered the net, SE pins
+  reached 896 ps of slew after routing.
 
 .. list-table:: Chains of the ``base-2`` run (an earlier, larger RTL)
    :header-rows: 1
@@ -738,7 +835,8 @@ Our own scripts do the work instead:
      - 132
 
 That run swapped 9,213 flops and kept the five synchronizer first stages as plain flops.
-A shift simulation through every chain has not been run yet.
+At sign-off, ``scripts/scan_shift.py`` shifts patterns through every chain of the final
+netlist.
 
 Errors and abnormal events
 --------------------------
@@ -890,8 +988,8 @@ then the port name, then the bit, from the low end of the edge.
 
 The notch's west inner edge is only about 18 um long below the northwest SRAMs, so the
 challenge link's 130 pins sit on about every third M4 track. In the frozen outline the spans
-shrink by about 1% (derived). Whether the router escapes that edge cleanly will be seen
-at the first global route.
+shrink by about 1% (derived). The routed pin positions are listed in the Jamesonite-GKR
+pin list.
 
 Density by quarter
 ~~~~~~~~~~~~~~~~~~
@@ -914,8 +1012,18 @@ the southwest quarter. The placed base of ``base-2`` shows it:
      - 49.4%
 
 The placer spreads logic into the leg bands, so the corner stays well below the 71%
-that the plan estimated with all logic in the corner. The drop has not been placed in the frozen outline, and no
-global route has been run, so the drop's corner density and overflow are open.
+that the plan estimated with all logic in the corner.
+
+The final databases of ``base-5`` and ``drop-5`` confirm it. Within 30 um of the notch's
+corner the cells fill 53.5% of the rows in the base and 54.3% in the drop
+(``flow/report_cells.tcl``), against 50.0% and 54.2% over the whole L. Global routing
+ended with no overflow on any layer in either revision (``GRT-0096``), and the runs left
+no congestion report, so there is no gcell figure for the corner from them. The drop
+needed 24 extra rounds of the router to clear its overflow, the base one. The last
+per-gcell reading is from ``drop-2``, where the demand within 20 um of the inner corner
+was 48.6% of the free tracks (64.8% on M2). The drop's only routing violation in
+``drop-5`` is an M2 spacing to the notch at (105.29, 137.61) um, where the router used
+the last M3 track along the notch's west edge (run ``notch``).
 
 Power grid
 ~~~~~~~~~~

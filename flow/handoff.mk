@@ -21,7 +21,7 @@ VIEW_RUN = THREADS=$(HANDOFF_THREADS) openroad -no_init -no_splash -exit flow/vi
 VIEW_INPUTS = $(HANDOFF_FROM)/%/6_final.odb $(HANDOFF_FROM)/%/6_final.spef $(HANDOFF_DIR)/%/jamesonite_func_model.sdc \
   flow/views.tcl flow/setup.tcl
 
-.PHONY: handoff handoff-check handoff-check-steps
+.PHONY: handoff handoff-check handoff-check-steps pin-table
 
 handoff:
 	$(HANDOFF_MAKE) -j$(HANDOFF_JOBS) $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.rst)
@@ -78,6 +78,14 @@ HANDOFF_FILES = jamesonite.gds jamesonite.lef jamesonite.odb jamesonite.def jame
 
 $(HANDOFF_DIR)/%/manifest.rst: $(addprefix $(HANDOFF_DIR)/%/,$(HANDOFF_FILES)) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py $(@D) --revision $* --source $(HANDOFF_FROM)/$* --target "$(HANDOFF_TARGET)"
+
+# Pin list of the documents, from the hand-off DEF of the base, with the
+# drop's pins required to be identical. PIN_RUN names the run of the views.
+PIN_RUN ?= base-5
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/base/jamesonite.def --same $(HANDOFF_DIR)/drop/jamesonite.def \
+	  --run $(PIN_RUN) --out doc/pins.rst
 
 # Checks of the views. Each step writes its name and exit code to
 # HANDOFF_RESULTS, so that one failure does not hide the rest.
