@@ -71,6 +71,9 @@ $(OUT_DIR)/4_1_cts.odb: $(OUT_DIR)/3_3_place.odb flow/cts.tcl flow/clock_balance
 	$(OPENROAD_RUN) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
 	grep '^cts:' $(LOG_DIR)/4_1_cts.log
 	cat $(OUT_DIR)/4_1_cts_timing.rpt $(OUT_DIR)/4_1_cts_cells.rpt
+	scripts/clock_tree.py $@ --out $(OUT_DIR)/clock_cts --report-only > $(LOG_DIR)/4_1_clock_tree.log 2>&1 \
+	  || (tail -5 $(LOG_DIR)/4_1_clock_tree.log; rm -f $@; exit 1)
+	sed -n '/^clk design target/,/^$$/p' $(LOG_DIR)/4_1_clock_tree.log
 
 $(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/4_1_cts.odb flow/route.tcl $(TCL_COMMON)
 	ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_grt.log; exit 1)
