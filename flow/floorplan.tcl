@@ -70,4 +70,21 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $near $near $far $near $far $notch $notch $notch $notch $far $near $far]
 source $platform/openRoad/make_tracks.tcl
 
+# M3 keep-off at the notch
+# The notch's west edge lies 27 nm east of an M3 track. A wire on that track
+# keeps its 18 nm to the notch's routing obstruction, but the M2 and M4 pads
+# of a via on it come within 13 and 7 nm, and the detailed router leaves such
+# a via in place. An M3 obstruction from that track to the edge keeps wires
+# off it. On the other layers, the last track a wire can use leaves room for
+# its vias.
+set m3 [[ord::get_db_tech] findLayer M3]
+set edge [ord::microns_to_dbu $half]
+set last_track 0
+foreach x [[$block findTrackGrid $m3] getGridX] {
+  if {$x < $edge} {
+    set last_track [expr {max($last_track, $x)}]
+  }
+}
+odb::dbObstruction_create $block $m3 $last_track $edge $edge [ord::microns_to_dbu $size]
+
 write_db $::env(OUT_DIR)/2_1_floorplan.odb
