@@ -1,93 +1,378 @@
-# Last hold repairs on the routed database, by threshold swaps that keep every pin and wire
+# Last timing and electrical repairs on the routed database, in two sessions:
+# ECO_STEP=extract writes the parasitics, ECO_STEP=repair does the rest
 
 set corners {slow fast}
 source flow/setup.tcl
-read_db $::env(OUT_DIR)/5_2_route.odb
-set clock_tree_built 1
-load_timing
 set out $::env(OUT_DIR)
+read_db $out/5_2_route.odb
+set block [ord::get_db_block]
+set clock_tree_built 1
+set started [clock seconds]
 
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_3_eco_input.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/5_3_eco_input.spef
+# Extraction drops the router's patches from the database of its session, so
+# the repair reads the parasitics in a session of its own and never extracts
+# before its database is written
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_3_eco_input.spef
+  exit
 }
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
-# Each cell on a failing hold path may take its next slower threshold (SLVT
-# to LVT, LVT to RVT). The twin has the same footprint and pins, so no wire
-# moves. A swap stays only if setup keeps its slack and the endpoint gains.
-# Inserting buffers needs a reroute, which did not close on this design
-# (runs/base-5.rst): the incremental detailed route stopped with DRT-1231 on
-# pins beside new buffers, and a reroute of every net from the global routes
-# stalled at 598 violations.
-set slower {SL L L R}
-set setup_floor [expr {min(0.0, $setup_before)}]
-set swaps 0
-set swapped {}
-for {set pass 1} {$pass <= 6} {incr pass} {
-  # Path ends go stale once a cell is replaced, so their pins are read first
-  set work {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    lappend work [list [[$end vertex] pin] [[$end path] pins]]
+proc eco_log {message} {
+  puts [format "eco: %4d s, %s" [expr {[clock seconds] - $::started}] $message]
+}
+
+# Violators by kind in a report_check_types listing
+proc count_violators {file} {
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> found]} {
+      set kind $found
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$kind eq ""} {
+        error "eco: violator outside a section in $file: $line"
+      }
+      dict incr counts $kind
+    }
   }
-  if {[llength $work] == 0} {
-    break
+  close $channel
+  return $counts
+}
+
+# Each mode as sign-off reads it, with the test inputs held. The flow's own
+# view (test inputs free) is loaded again at the end.
+proc signoff_view {label} {
+  set view [dict create]
+  foreach mode {func shift} {
+    set ::env(SDC_FILE) constraints/$mode.sdc
+    load_timing
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
+    set file $::out/5_3_eco_${label}_${mode}_drv.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $file
+    dict set view $mode [dict merge [dict create \
+      setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+      hold [sta::time_sta_ui [sta::worst_slack_cmd min]]] [count_violators $file]]
+    report_checks -path_delay max -group_path_count 5 -digits 1 > $::out/5_3_eco_${label}_${mode}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $::out/5_3_eco_${label}_${mode}_hold.rpt
+    eco_log [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d, fanout %d" \
+      $label $mode {*}[dict values [dict get $view $mode]]]
   }
-  set tried {}
-  foreach item $work {
-    lassign $item endpoint pins
-    foreach pin $pins {
-      if {[get_property $endpoint slack_min] >= 0} {
-        break
-      }
-      if {[sta::is_clock $pin] || [$pin is_top_level_port] || ![$pin is_driver]} {
-        continue
-      }
-      set inst [$pin instance]
-      set name [get_full_name $inst]
-      if {[dict exists $tried $name]} {
-        continue
-      }
-      dict set tried $name 1
-      set master [[$inst cell] name]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
-        continue
-      }
-      set twin $stem[dict get $slower $vt]
-      if {[llength [get_lib_cells */$twin]] == 0} {
-        continue
-      }
-      set hold [get_property $endpoint slack_min]
-      replace_cell $inst [lindex [get_lib_cells */$twin] 0]
-      set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$setup < $setup_floor || [get_property $endpoint slack_min] <= $hold} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      } else {
-        incr swaps
-        dict set swapped [[sta::sta_to_db_inst $inst] getName] $twin
+  set ::env(SDC_FILE) constraints/func.sdc
+  load_timing
+  return $view
+}
+
+proc view_passes {view} {
+  dict for {mode figures} $view {
+    dict with figures {
+      if {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0} {
+        return 0
       }
     }
   }
-  puts [format "eco: pass %d, %d swaps so far, hold WNS %.1f ps, setup WNS %.1f ps" $pass $swaps \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  return 1
 }
 
-puts [format "eco: %d threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps" $swaps \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/5_3_eco_hold.rpt
-
-# Swaps onto a fresh copy of the routed database
-# Extraction drops the router's patches from this session's database, and
-# without them the GDS loses short M2 pieces, so this one is not written.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(OUT_DIR)/5_2_route.odb
-set routed_block [[$routed getChip] getBlock]
-dict for {name master} $swapped {
-  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+proc read_parasitics {file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
 }
-odb::write_db $routed $out/5_3_eco.odb
+
+# Cells are told apart by footprint: a threshold twin keeps every pin shape
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The routed database's own router violations, which the ECO may not add to
+set channel [open $out/5_2_route_drc.rpt]
+set routed_violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+
+read_parasitics $out/5_3_eco_input.spef
+set routed [signoff_view routed]
+set actions [dict create swaps 0 added 0 hold_buffers 0 resized 0 removed 0 rerouted 0 retries 0 \
+  violations $routed_violations]
+
+# Nothing to repair: the routed database goes on as it is
+if {[view_passes $routed]} {
+  exec cp --dereference $out/5_2_route.odb $out/5_3_eco.odb
+  eco_log "routed database passes, copied unchanged"
+  set final $routed
+} else {
+  set final ""
+}
+
+# Threshold swaps for hold
+# Each cell on a failing hold path may take its next slower threshold (SLVT
+# to LVT, LVT to RVT). The twin has the same footprint and pins, so no wire
+# moves. A swap stays only if setup keeps its slack and the endpoint gains.
+if {$final eq ""} {
+  set slower {SL L L R}
+  set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    # Path ends go stale once a cell is replaced, so their pins are read first
+    set work {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      lappend work [list [[$end vertex] pin] [[$end path] pins]]
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set tried {}
+    foreach item $work {
+      lassign $item endpoint pins
+      foreach pin $pins {
+        if {[get_property $endpoint slack_min] >= 0} {
+          break
+        }
+        if {[sta::is_clock $pin] || [$pin is_top_level_port] || ![$pin is_driver]} {
+          continue
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set master [[$inst cell] name]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+          continue
+        }
+        set twin [get_lib_cells -quiet */$stem[dict get $slower $vt]]
+        if {[llength $twin] == 0} {
+          continue
+        }
+        set hold [get_property $endpoint slack_min]
+        replace_cell $inst [lindex $twin 0]
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor || [get_property $endpoint slack_min] <= $hold} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        } else {
+          dict incr actions swaps
+        }
+      }
+    }
+  }
+  eco_log [format "%d threshold swaps, hold WNS %.1f ps" [dict get $actions swaps] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # Swaps alone keep every wire, so the database is written as it is
+  set swapped [signoff_view swapped]
+  if {[view_passes $swapped]} {
+    write_db $out/5_3_eco.odb
+    eco_log "threshold swaps suffice"
+    set final $swapped
+  }
+}
+
+# Buffers and sizing
+if {$final eq ""} {
+  proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set list {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [footprint [[$inst getMaster] getName]]
+        lappend list "[$inst getName]/[[$iterm getMTerm] getName]/$cell/[$inst getLocation]/[$inst getOrient]"
+      }
+      foreach bterm [$net getBTerms] {
+        lappend list [$bterm getName]
+      }
+      dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+  }
+  set pins_before [net_pins $block]
+
+  # The resizer estimates no parasitics on a routed database (EST-0027) and
+  # times existing nets on the extracted ones. A net that it builds or splits
+  # counts as pin loads only until it is extracted again, so slew is repaired
+  # with a margin.
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_log [format "repair_design: %d buffers" [rsz::repair_design_buffer_count]]
+  repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffering -skip_gate_cloning
+  eco_log [format "setup repair: setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  # A margin of 2 ps here, against the flow's 5 before routing: the timing is
+  # extracted, and the flow's view (test inputs free) is already the union of
+  # both modes. At 5 ps the drop took 228 hold buffers for a miss of 1.1 ps.
+  repair_timing -hold -hold_margin 2
+  eco_log [format "hold repair: %d buffers, hold WNS %.1f ps" [rsz::hold_buffer_count] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # repair_timing -hold leaves a few endpoints (RSZ-0064): each gets a slow
+  # buffer of its own, where setup can afford about 20 ps
+  set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  for {set round 1} {$round <= 2} {incr round} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [[$end vertex] pin]]
+    }
+    foreach name $ends {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin slack_max] < 30.0} {
+        eco_log "hold endpoint $name left alone"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      dict incr actions hold_buffers
+      set number [dict get $actions hold_buffers]
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$number -net_name eco_hold_net_$number
+    }
+  }
+  eco_log [format "%d endpoint hold buffers, hold WNS %.1f ps" [dict get $actions hold_buffers] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # Legalize new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      dict incr actions added
+    } elseif {[footprint [dict get $masters $name]] ne [footprint $master]} {
+      dict incr actions resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  dict set actions removed [expr {[dict size $masters] + [dict get $actions added] - [llength [$block getInsts]]}]
+  eco_log [format "%d cells added, %d resized, %d removed" [dict get $actions added] [dict get $actions resized] \
+    [dict get $actions removed]]
+}
+
+# Reroute what changed: wires of nets whose pins, cells or places changed
+if {$final eq ""} {
+  set pins_after [net_pins $block]
+  set changed {}
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+}
+if {$final eq "" && [llength $changed] > 0} {
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
+  global_connect
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      dict incr actions rerouted
+    }
+  }
+  eco_log "[dict get $actions rerouted] nets to route"
+
+  # The router can stop with DRT-1231 on a pin of an untouched cell beside a
+  # new one. The wires of every net on that cell are then removed and the
+  # route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $out/5_3_eco_route_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set channel [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+      error "eco: detailed route stopped ($message)"
+    }
+    foreach {line pin} $pins {
+      set name [file dirname $pin]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name for DRT-1231"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      eco_log "DRT-1231 on $pin, wires of its cell removed"
+    }
+    dict incr actions retries
+  }
+  # The drop's routed database has one M2 spacing violation against the
+  # notch's obstruction, which the router keeps on the same net
+  dict set actions violations [drt::detailed_route_num_drvs]
+  check_antennas -report_file $out/5_3_eco_antenna.rpt
+  if {[dict get $actions violations] > $routed_violations} {
+    error "eco: [dict get $actions violations] router violations, $routed_violations before ($out/5_3_eco_drc.rpt)"
+  }
+  write_db $out/5_3_eco.odb
+
+  # Extracted again to judge the result, after the database is written
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_3_eco_output.spef
+  read_parasitics $out/5_3_eco_output.spef
+  set final [signoff_view eco]
+} elseif {$final eq ""} {
+  write_db $out/5_3_eco.odb
+  set final [signoff_view eco]
+}
+
+# Summary
+set report [open $out/5_3_eco.rpt w]
+puts $report [format "%-34s %10s %10s" "" routed eco]
+foreach mode {func shift} {
+  foreach {key title} {setup "setup WNS (ps)" tns "setup TNS (ps)" hold "hold WNS (ps)"} {
+    puts $report [format "%-34s %10.1f %10.1f" "$mode $title" [dict get $routed $mode $key] [dict get $final $mode $key]]
+  }
+  foreach key {slew capacitance fanout} {
+    puts $report [format "%-34s %10d %10d" "$mode $key violators" [dict get $routed $mode $key] [dict get $final $mode $key]]
+  }
+}
+# Threshold twins, from the swaps and from setup repair
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne $master
+      && [footprint [dict get $masters $name]] eq [footprint $master]} {
+    incr swaps
+  }
+}
+dict set actions swaps $swaps
+puts $report [format "%-34s %10d %10d" "router violations" $routed_violations [dict get $actions violations]]
+foreach {key title} {swaps "threshold swaps" added "cells added" hold_buffers "of which endpoint hold buffers" \
+  resized "cells resized" removed "cells removed" rerouted "nets routed again" \
+  retries "routes stopped by DRT-1231"} {
+  puts $report [format "%-34s %21d" $title [dict get $actions $key]]
+}
+puts $report [format "%-34s %21d" "run time (s)" [expr {[clock seconds] - $started}]]
+close $report
+eco_log "done"
