@@ -37,8 +37,9 @@ drop-source:
 # Bench on the patched RTL
 # The bench takes the revision from CAPABILITY, so we also require the workload run to have
 # seen the drop. Otherwise a patch that no longer sets REVISION would pass on the base vectors.
+# The goals need a layout of the drop (die area), so the drop's goals are judged by make signoff.
 drop-bench: drop-source
-	signoff run signoff/jamesonite_drop.toml --only design,bench,goals -j $(THREADS) --out $(DROP_DIR)/so_bench
+	signoff run signoff/jamesonite_drop.toml --only design,bench -j $(THREADS) --out $(DROP_DIR)/so_bench
 	@grep -h '^FIGURE' $(DROP_DIR)/so_bench/bench/*workload*.log
 	@grep -q 'lanes, drop revision' $(DROP_DIR)/so_bench/bench/*workload*.log || \
 	  { echo "drop bench: the workload run did not report the drop revision"; exit 1; }
@@ -52,7 +53,7 @@ bench-drop-lanes: drop-source
 	  tar -c flow/config.mk constraints | tar -x -C $$copy && \
 	  sed 's#$(DROP_SOURCE)/##' designs/jamesonite_drop.json > $$copy/designs/jamesonite_drop.json && \
 	  sed -i "s/parameter int MUL_LANES = [0-9]*;/parameter int MUL_LANES = $$lanes;/" $$copy/rtl/jamesonite_pkg.sv && \
-	  (cd $$copy && signoff run signoff/jamesonite_drop.toml --only design,bench,goals -j $(THREADS) --out so) && \
+	  (cd $$copy && signoff run signoff/jamesonite_drop.toml --only design,bench -j $(THREADS) --out so) && \
 	  grep -h '^FIGURE' $$copy/so/bench/*workload*.log && \
 	  grep -q "$$lanes lanes, drop revision" $$copy/so/bench/*workload*.log || exit 1; \
 	done
