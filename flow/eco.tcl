@@ -88,6 +88,20 @@ proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
   return $stem
 }
+
+# Threshold twins against the routed database, from the swaps and from setup repair
+proc count_twins {block masters} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne $master
+        && [footprint [dict get $masters $name]] eq [footprint $master]} {
+      incr count
+    }
+  }
+  return $count
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -101,7 +115,7 @@ close $channel
 read_parasitics $out/5_3_eco_input.spef
 set routed [signoff_view routed]
 set actions [dict create swaps 0 added 0 hold_buffers 0 resized 0 removed 0 rerouted 0 retries 0 \
-  violations $routed_violations]
+  violations $routed_violations written "routed database unchanged"]
 
 # Nothing to repair: the routed database goes on as it is
 if {[view_passes $routed]} {
@@ -118,6 +132,7 @@ if {[view_passes $routed]} {
 # moves. A swap stays only if setup keeps its slack and the endpoint gains.
 if {$final eq ""} {
   set slower {SL L L R}
+  set swapped [dict create]
   set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
   for {set pass 1} {$pass <= 6} {incr pass} {
     # Path ends go stale once a cell is replaced, so their pins are read first
@@ -158,6 +173,7 @@ if {$final eq ""} {
           replace_cell $inst [lindex [get_lib_cells */$master] 0]
         } else {
           dict incr actions swaps
+          dict set swapped [[sta::sta_to_db_inst $inst] getName] [get_name [lindex $twin 0]]
         }
       }
     }
@@ -166,11 +182,12 @@ if {$final eq ""} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   # Swaps alone keep every wire, so the database is written as it is
-  set swapped [signoff_view swapped]
-  if {[view_passes $swapped]} {
+  set swapped_view [signoff_view swapped]
+  if {[view_passes $swapped_view]} {
     write_db $out/5_3_eco.odb
+    dict set actions written "threshold swaps only"
     eco_log "threshold swaps suffice"
-    set final $swapped
+    set final $swapped_view
   }
 }
 
@@ -291,19 +308,26 @@ if {$final eq "" && [llength $changed] > 0} {
   # The router can stop with DRT-1231 on a pin of an untouched cell beside a
   # new one. The wires of every net on that cell are then removed and the
   # route is run again.
-  for {set attempt 1} {1} {incr attempt} {
+  set routed_clean 0
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set route_log $out/5_3_eco_route_$attempt.log
     utl::teeFileBegin $route_log
     set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]
     utl::teeFileEnd
     if {!$failed} {
+      dict set actions violations [drt::detailed_route_num_drvs]
+      # Violations of the routed database itself stay where the router cannot
+      # clear them (drop-5: one M2 spacing to the notch's obstruction)
+      set routed_clean [expr {[dict get $actions violations] <= $routed_violations}]
+      eco_log "detailed route: [dict get $actions violations] violations, $routed_violations before"
       break
     }
     set channel [open $route_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
-      error "eco: detailed route stopped ($message)"
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      eco_log "detailed route stopped ($message)"
+      break
     }
     foreach {line pin} $pins {
       set name [file dirname $pin]
@@ -325,14 +349,26 @@ if {$final eq "" && [llength $changed] > 0} {
     }
     dict incr actions retries
   }
-  # The drop's routed database has one M2 spacing violation against the
-  # notch's obstruction, which the router keeps on the same net
-  dict set actions violations [drt::detailed_route_num_drvs]
-  check_antennas -report_file $out/5_3_eco_antenna.rpt
-  if {[dict get $actions violations] > $routed_violations} {
-    error "eco: [dict get $actions violations] router violations, $routed_violations before ($out/5_3_eco_drc.rpt)"
+}
+
+# A route that did not close leaves the block as the threshold swaps made it,
+# on a fresh copy of the routed database
+if {$final eq "" && [llength $changed] > 0 && !$routed_clean} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $out/5_2_route.odb
+  set copy_block [[$copy getChip] getBlock]
+  dict for {name master} $swapped {
+    [$copy_block findInst $name] swapMaster [$copy findMaster $master]
   }
+  odb::write_db $copy $out/5_3_eco.odb
+  dict set actions written "threshold swaps only"
+  eco_log "buffers not routed clean, threshold swaps only written"
+  set final $swapped_view
+} elseif {$final eq "" && [llength $changed] > 0} {
+  check_antennas -report_file $out/5_3_eco_antenna.rpt
   write_db $out/5_3_eco.odb
+  dict set actions written "buffers, sizing and reroute"
+  dict set actions swaps [count_twins $block $masters]
 
   # Extracted again to judge the result, after the database is written
   define_process_corner -ext_model_index 0 X
@@ -342,6 +378,8 @@ if {$final eq "" && [llength $changed] > 0} {
   set final [signoff_view eco]
 } elseif {$final eq ""} {
   write_db $out/5_3_eco.odb
+  dict set actions written "threshold swaps only"
+  dict set actions swaps [count_twins $block $masters]
   set final [signoff_view eco]
 }
 
@@ -356,23 +394,13 @@ foreach mode {func shift} {
     puts $report [format "%-34s %10d %10d" "$mode $key violators" [dict get $routed $mode $key] [dict get $final $mode $key]]
   }
 }
-# Threshold twins, from the swaps and from setup repair
-set swaps 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne $master
-      && [footprint [dict get $masters $name]] eq [footprint $master]} {
-    incr swaps
-  }
-}
-dict set actions swaps $swaps
-puts $report [format "%-34s %10d %10d" "router violations" $routed_violations [dict get $actions violations]]
+puts $report [format "%-34s %10d %10d" "router violations (ECO route)" $routed_violations [dict get $actions violations]]
 foreach {key title} {swaps "threshold swaps" added "cells added" hold_buffers "of which endpoint hold buffers" \
   resized "cells resized" removed "cells removed" rerouted "nets routed again" \
   retries "routes stopped by DRT-1231"} {
   puts $report [format "%-34s %21d" $title [dict get $actions $key]]
 }
 puts $report [format "%-34s %21d" "run time (s)" [expr {[clock seconds] - $started}]]
+puts $report "database written: [dict get $actions written]"
 close $report
 eco_log "done"
