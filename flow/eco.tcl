@@ -192,7 +192,14 @@ if {$final eq ""} {
 }
 
 # Buffers and sizing
-if {$final eq ""} {
+# ECO_BUFFERS=0 keeps the stage to threshold swaps. The reroute that buffers
+# need reroutes the whole block, and on closure-2's drop it stalled in its
+# third iteration at 294 violations, none of them on a changed net.
+if {![info exists ::env(ECO_BUFFERS)]} {
+  set ::env(ECO_BUFFERS) 1
+}
+set changed {}
+if {$final eq "" && $::env(ECO_BUFFERS)} {
   proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -280,7 +287,7 @@ if {$final eq ""} {
 }
 
 # Reroute what changed: wires of nets whose pins, cells or places changed
-if {$final eq ""} {
+if {$final eq "" && $::env(ECO_BUFFERS)} {
   set pins_after [net_pins $block]
   set changed {}
   dict for {name pins} $pins_after {
