@@ -193,8 +193,9 @@ if {$final eq ""} {
 
 # Buffers and sizing
 # ECO_BUFFERS=0 keeps the stage to threshold swaps. The reroute that buffers
-# need reroutes the whole block, and on closure-2's drop it stalled in its
-# third iteration at 294 violations, none of them on a changed net.
+# need reroutes the whole block. On closure-2's drop (8 new cells, 18 nets)
+# its first route stopped with DRT-1231 after 23 minutes at 294 violations,
+# and the retry began at 688.
 if {![info exists ::env(ECO_BUFFERS)]} {
   set ::env(ECO_BUFFERS) 1
 }
