@@ -181,6 +181,59 @@ if {$final eq ""} {
   eco_log [format "%d threshold swaps, hold WNS %.1f ps" [dict get $actions swaps] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+  # Threshold swaps for setup
+  # Each cell on a failing setup path may take its next faster threshold (RVT
+  # to LVT, LVT to SLVT), where hold keeps its slack and the endpoint gains.
+  set faster {R L L SL}
+  set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+  set setup_swaps 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set work {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+      lappend work [list [[$end vertex] pin] [[$end path] pins]]
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set tried {}
+    foreach item $work {
+      lassign $item endpoint pins
+      foreach pin $pins {
+        if {[get_property $endpoint slack_max] >= 0} {
+          break
+        }
+        if {[sta::is_clock $pin] || [$pin is_top_level_port] || ![$pin is_driver]} {
+          continue
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set master [[$inst cell] name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+          continue
+        }
+        set twin [get_lib_cells -quiet */$stem[dict get $faster $vt]]
+        if {[llength $twin] == 0} {
+          continue
+        }
+        set setup [get_property $endpoint slack_max]
+        replace_cell $inst [lindex $twin 0]
+        if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor || [get_property $endpoint slack_max] <= $setup} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        } else {
+          incr setup_swaps
+          dict incr actions swaps
+          dict set swapped [[sta::sta_to_db_inst $inst] getName] [get_name [lindex $twin 0]]
+        }
+      }
+    }
+  }
+  eco_log [format "%d setup threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps" $setup_swaps \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
   # Swaps alone keep every wire, so the database is written as it is
   set swapped_view [signoff_view swapped]
   if {[view_passes $swapped_view]} {
