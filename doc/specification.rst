@@ -1014,16 +1014,38 @@ the southwest quarter. The placed base of ``base-2`` shows it:
 The placer spreads logic into the leg bands, so the corner stays well below the 71%
 that the plan estimated with all logic in the corner.
 
-The final databases of ``base-5`` and ``drop-5`` confirm it. Within 30 um of the notch's
-corner the cells fill 53.5% of the rows in the base and 54.3% in the drop
-(``flow/report_cells.tcl``), against 50.0% and 54.2% over the whole L. Global routing
-ended with no overflow on any layer in either revision (``GRT-0096``), and the runs left
-no congestion report, so there is no gcell figure for the corner from them. The drop
-needed 24 extra rounds of the router to clear its overflow, the base one. The last
-per-gcell reading is from ``drop-2``, where the demand within 20 um of the inner corner
-was 48.6% of the free tracks (64.8% on M2). The drop's only routing violation in
-``drop-5`` is an M2 spacing to the notch at (105.29, 137.61) um, where the router used
-the last M3 track along the notch's west edge (run ``notch``).
+The final databases of ``closure-2`` confirm it. The cell report now cuts the rows at
+the quarter lines (before, whole rows went to the quarter of their centre, which
+overstated the southwest by about 9 points):
+
+.. list-table:: Density by quarter, final databases of ``closure-2`` (fill not counted)
+   :header-rows: 1
+
+   * - region
+     - base
+     - drop
+   * - southwest
+     - 52.3%
+     - 54.6%
+   * - northwest
+     - 48.8%
+     - 51.8%
+   * - southeast
+     - 52.5%
+     - 61.5%
+   * - inner corner (within 30 um of the notch's corner)
+     - 55.5%
+     - 56.2%
+   * - L
+     - 51.7%
+     - 55.3%
+
+Global routing ended with no overflow on any layer in either revision (``GRT-0096``),
+and both revisions routed with no violation. The last per-gcell reading is from
+``drop-2``, where the demand within 20 um of the inner corner was 48.6% of the free
+tracks (64.8% on M2). In ``drop-5`` the router left one M2 spacing violation at
+(105.29, 137.61) um, where it used the last M3 track along the notch's west edge. The
+floorplan now keeps M3 off that track (run ``notch``).
 
 Power grid
 ~~~~~~~~~~

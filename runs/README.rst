@@ -140,6 +140,56 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 1
      - 61,852
      - 9,180.6
+   * - `closure-1 <closure-1.rst>`_
+     - base, balanced tree
+     - global route (from base-5's placement)
+     - 0.0 (flow's view)
+     - 0
+     - -3.0 (flow's view)
+     - 0
+     -
+     -
+     -
+   * - `closure-1 <closure-1.rst>`_
+     - drop, first balanced tree
+     - global route (from drop-5's placement)
+     - -111.2 (flow's view, test-mode reset paths)
+     -
+     - -66.3 (flow's view)
+     - 0
+     -
+     -
+     -
+   * - `closure-2 <closure-2.rst>`_
+     - base, 3 lanes
+     - routed, threshold ECO, fill, GDS, sign-off (SIGNOFF PASS)
+     - +22.4
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 60,546
+     - 8,741.8
+   * - `closure-2 <closure-2.rst>`_
+     - drop, 3 lanes
+     - routed, threshold ECO, fill, GDS, sign-off (SIGNOFF OPEN)
+     - -1.6
+     - -1.6
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 65,324
+     - 9,376.7
+   * - `closure-2 <closure-2.rst>`_
+     - drop, ECO with setup swaps
+     - the same routed database, ECO, fill, GDS, sign-off (SIGNOFF PASS)
+     - +3.4
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 65,324
+     - 9,376.7
 
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
@@ -148,5 +198,10 @@ froze the die from the drop's netlist.
 the two revisions, and `clock_tree <clock_tree.rst>`_ the clock-tree measurements.
 `signoff-base <signoff-base.rst>`_ records the whole sign-off list on the routed
 base of ``base-3`` and the project's own scripts on its final database;
-`base-5 <base-5.rst>`_ does the same for both revisions of the current flow,
-built by ``make signoff``.
+`base-5 <base-5.rst>`_ does the same for both revisions of the previous flow,
+built by ``make signoff``, and `closure-2 <closure-2.rst>`_ for the current
+one. `closure-1 <closure-1.rst>`_ judged the designed clock and scan-enable
+trees before it, `notch <notch.rst>`_ found the cause of the drop's spacing
+violation, `eco-1 <eco.rst>`_ tried the buffering ECO on the routed databases
+of ``base-5`` and ``drop-5``, and `handoff <handoff.rst>`_ built and checked
+the hand-off views.
