@@ -11,8 +11,8 @@ are specified in the Jamesonite-GKR interface document, and the design itself in
 Jamesonite-GKR specification. These notes cover what the chip team needs to place,
 connect, supply and time the block.
 
-Measured figures are from the last sign-off runs, ``base-5`` and ``drop-5``, and every
-table of them names its run. Neither revision is signed off yet (see Status).
+Measured figures are from the last sign-off run, ``closure-2``, and every table of them
+names its run. Both revisions pass sign-off (see Status).
 
 Instantiation
 -------------
@@ -188,17 +188,17 @@ power of its own. The IR and power figures below rest on that model and are esti
    :header-rows: 1
 
    * - figure
-     - ``base-5``
-     - ``drop-5``
+     - base, ``closure-2``
+     - drop, ``closure-2``
    * - VDD drop (at most 3%)
-     - 1.31% (8.23 mV), at (101.41, 133.65) um
-     - 1.25% (7.86 mV), at (101.41, 209.25) um
+     - 1.19% (7.52 mV), at (101.41, 209.25) um
+     - 1.26% (7.93 mV), at (204.66, 90.45) um
    * - VSS drop (at most 3%)
-     - 1.00% (6.30 mV), at (107.73, 20.52) um
-     - 1.15% (7.22 mV), at (108.32, 15.12) um
+     - 0.98% (6.16 mV), at (108.00, 11.34) um
+     - 0.98% (6.18 mV), at (108.32, 8.10) um
    * - power of the block
-     - 87.9 mW
-     - 90.7 mW
+     - 88.6 mW
+     - 91.1 mW
 
 Clocks and resets
 -----------------
@@ -294,28 +294,28 @@ the ports, and sign-off allows them 5% of the period (46.9 ps) from the mean.
    :header-rows: 1
 
    * - clock, corner
-     - ``base-5``: mean, farthest port register from it
-     - ``drop-5``: mean, farthest port register from it
+     - base, ``closure-2``: mean, farthest port register from it
+     - drop, ``closure-2``: mean, farthest port register from it
    * - ``clk``, SS
-     - 363.0 ps, 47.9 ps
-     - 393.7 ps, 55.1 ps
+     - 427.2 ps, 19.7 ps
+     - 486.3 ps, 41.0 ps
    * - ``clk``, TT
-     - 270.4 ps, 42.4 ps
-     - 293.6 ps, 55.3 ps
+     - 316.0 ps, 15.8 ps
+     - 360.0 ps, 36.9 ps
    * - ``clk``, FF
-     - 218.1 ps, 39.1 ps
-     - 236.5 ps, 55.7 ps
+     - 252.2 ps, 18.9 ps
+     - 287.6 ps, 34.3 ps
    * - ``ring_clk``, SS
-     - 97.4 ps, 2.5 ps
-     - 98.0 ps, 1.5 ps
+     - 97.6 ps, 1.2 ps
+     - 101.6 ps, 2.4 ps
    * - ``ring_clk``, TT
-     - 72.7 ps, 2.2 ps
-     - 73.1 ps, 1.2 ps
+     - 72.8 ps, 1.1 ps
+     - 75.7 ps, 2.2 ps
    * - ``ring_clk``, FF
-     - 58.4 ps, 2.2 ps
-     - 58.7 ps, 1.2 ps
+     - 58.5 ps, 1.1 ps
+     - 60.9 ps, 2.2 ps
 
-Note that the drop's ``clk`` latency is about 31 ps longer than the base's at SS. A chip
+Note that the drop's ``clk`` latency is about 59 ps longer than the base's at SS. A chip
 clock tree balanced to one revision's latency must be rebalanced for the other.
 
 The Liberty models carry no on-chip variation, because ``write_timing_model`` sets the
@@ -339,8 +339,8 @@ stitched by location after placement, so each revision has its own order and len
 
    * - chains
      - clock
-     - flops each, ``base-5``
-     - flops each, ``drop-5``
+     - flops each, base (``closure-2``)
+     - flops each, drop (``closure-2``)
    * - 0 to 6
      - ``clk``
      - 1,233
@@ -450,8 +450,9 @@ another folder.
 Checks on the views
 -------------------
 
-The views of ``base-5`` and ``drop-5`` were built and checked with ``make handoff`` and
-``make handoff-check`` (run record ``handoff``). Every check passed:
+The views of ``closure-2`` were built and checked by ``make signoff`` (base and the
+drop's first database), and those of the drop's rebuilt database by ``make handoff`` and
+``make handoff-check`` on it (run records ``closure-2`` and ``handoff``). Every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -478,36 +479,14 @@ These were not checked:
 * The abstract obstructs every layer over the whole L, so it shows nothing of the SRAM
   placement.
 * The timing check samples 26 of the 514 ports.
-* ``make handoff`` has not yet run inside ``make signoff``, and the views of
-  ``base-5`` and ``drop-5`` were built from links to their databases.
+* The drop's final views were built outside ``make signoff``, from its database rebuilt
+  by the ECO stage (``build/eco2`` in the run record).
 
 Status
 ------
 
-Neither revision is signed off. Sign-off of ``base-5`` and ``drop-5`` ends in SIGNOFF
-OPEN for each, with these items open:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - ``base-5``
-     - ``drop-5``
-   * - setup at SS, functional mode
-     - met, +4.6 ps
-     - -24.1 ps, 16 endpoints
-   * - hold at FF
-     - met, +0.3 ps
-     - -1.1 ps on one scan link
-   * - port registers from the mean clock arrival (see Port timing)
-     - over at SS
-     - over at every corner
-   * - clock-pin slew at TT (at most 60 ps)
-     - met
-     - 241 ps on one gated branch
-   * - signal slew (at most 320 ps)
-     - 28 to 39 pins over, up to 514 ps
-     - up to 896 ps on scan-enable pins
-   * - routing
-     - clean
-     - one M2 spacing to the notch at (105.29, 137.61) um
+Both revisions are SIGNOFF PASS in run ``closure-2``: the base from ``make signoff``,
+the drop from its routed database rebuilt by the ECO stage with one setup threshold
+swap. The project's own clock-tree script misses its design targets on both routed
+trees (register skew, and clock-pin slew at its 45 ps target), which is listed in
+``signoff/pending``. Sign-off's own limits on port skew and clock-pin slew are met.
