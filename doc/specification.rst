@@ -129,31 +129,31 @@ tightest path groups of the placed base (2 to 6 ps left in ``base-2``, ideal clo
 On the routed databases, timed with their SPEF at SS in the functional mode with the test
 inputs low, the registers that this adder feeds end as follows:
 
-.. list-table:: Worst setup slack at SS behind the shared adder
+.. list-table:: Worst setup slack at SS behind the shared adder (final databases of ``closure-2``)
    :header-rows: 1
 
    * - registers (124 each)
-     - ``base-5``
-     - ``drop-5``
+     - base
+     - drop
    * - round sums, ``u_datapath.round_sum[2]``
-     - +48.9 ps
-     - -9.8 ps, 4 negative
+     - +26.3 ps
+     - +4.8 ps
    * - tree sums, ``u_datapath.tree_sum0[2]``
-     - +15.3 ps
-     - -3.9 ps, 2 negative
+     - +25.2 ps
+     - +6.1 ps
    * - tree sums, ``u_datapath.tree_sum1[2]``
-     - +28.9 ps
-     - -1.5 ps, 1 negative
+     - +23.0 ps
+     - +5.3 ps
    * - write bus, ``u_datapath.write_data``
-     - +23.9 ps
-     - -2.7 ps, 3 negative
+     - +31.7 ps
+     - +3.7 ps
 
-The base meets setup at all 496. In the drop, ten of them are among its 16 failing
-endpoints (its worst, -24.1 ps, ends at the array's inputs). The drop's worst round-sum
-path starts at ``u_sequencer.pipe_leaf[15]_reg``, the negate select, whose clock arrives
-at 474 ps, while the round-sum register behind its two gates is clocked at 341 ps. With
-the two clocks equal the path would pass, so the miss comes from the clock tree and not
-from the depth of the add.
+All 496 meet setup in both revisions. In ``drop-5`` ten of them failed, by up to 9.8 ps
+on the round sums. The worst round-sum path there started at
+``u_sequencer.pipe_leaf[15]_reg``, the negate select, whose clock arrived at 474 ps,
+while the round-sum register behind its two gates was clocked at 341 ps. With the two
+clocks equal the path would pass, so the miss came from the clock tree and not from the
+depth of the add, and the balanced tree of ``closure-2`` removed it.
 
 Units
 -----
