@@ -180,7 +180,8 @@ three lanes unless the row says otherwise.
        1.6 um every 12.96 um the base read 3.72% on VDD (``signoff-base``), at the top
        of the northwest leg. With 2 um straps every 6.48 um a rail it reads 1.31% on
        VDD and 1.00% on VSS (``base-5``), and the drop 1.25% and 1.15% (``drop-5``).
-     - passes in ``base-5`` and ``drop-5``
+       In ``closure-2`` the base reads 1.19% and 0.98%, the drop 1.26% and 0.98%.
+     - passes in ``base-5``, ``drop-5`` and ``closure-2``
    * - 16
      - Tuples that arrive before the start takes effect are dropped as stale, and the
        segment waits for them forever.
