@@ -41,6 +41,12 @@ export CTS_EXTRA_ARGS ?=
 # clk gets pad buffers at its input, one for each step
 export CLOCK_PAD_BUFFER ?= BUFx2_ASAP7_75t_L
 export CLOCK_PAD_FLOOR ?= 15
+# Clock tuning on the routed tree (flow/clock_tune.tcl, in the ECO stage):
+# leaf buffers take threshold twins until the register skew at SS is this
+# many ps or less, 10 ps inside the design target of 60 ps. 0 turns it off.
+export CLOCK_TUNE_SKEW ?= 50
+# and stops after this many seconds
+export CLOCK_TUNE_SECONDS ?= 900
 
 # Electrical repair margins, in percent of the Liberty limits (320 ps of
 # slew). The detailed router's wires run longer than the global routes: in

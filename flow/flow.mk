@@ -85,7 +85,7 @@ $(OUT_DIR)/5_2_route.odb: $(OUT_DIR)/5_1_grt.odb
 	grep -E 'DRT-0267|Number of violations|ANT-000' $(LOG_DIR)/5_2_route.log | tail -6
 
 # The ECO reroutes what it changed, so it takes the routing lock as well
-$(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl constraints/shift.sdc $(TCL_COMMON)
+$(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_tune.tcl flow/config.mk constraints/shift.sdc $(TCL_COMMON)
 	mkdir -p $(LOG_DIR)
 	ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_extract.log; exit 1)
 	$(ROUTE_RUN) ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
