@@ -115,15 +115,28 @@ close $channel
 read_parasitics $out/5_3_eco_input.spef
 set routed [signoff_view routed]
 set actions [dict create swaps 0 added 0 hold_buffers 0 resized 0 removed 0 rerouted 0 retries 0 \
-  violations $routed_violations written "routed database unchanged"]
+  violations $routed_violations written "routed database unchanged" clock_swaps 0 clock_skew {0 0}]
+set swapped [dict create]
 
-# Nothing to repair: the routed database goes on as it is
-if {[view_passes $routed]} {
+# Clock leaves by threshold twins (CLOCK_TUNE_SKEW=0 leaves the tree alone)
+if {$::env(CLOCK_TUNE_SKEW) > 0} {
+  source flow/clock_tune.tcl
+}
+
+# Nothing to repair: the routed database goes on as it is, or with the clock swaps
+set final ""
+if {[dict get $actions clock_swaps] == 0 && [view_passes $routed]} {
   exec cp --dereference $out/5_2_route.odb $out/5_3_eco.odb
   eco_log "routed database passes, copied unchanged"
   set final $routed
-} else {
-  set final ""
+} elseif {[dict get $actions clock_swaps] > 0} {
+  set tuned [signoff_view tuned]
+  if {[view_passes $tuned]} {
+    write_db $out/5_3_eco.odb
+    dict set actions written "threshold swaps only"
+    eco_log "routed database passes with the clock swaps"
+    set final $tuned
+  }
 }
 
 # Threshold swaps for hold
@@ -132,7 +145,6 @@ if {[view_passes $routed]} {
 # moves. A swap stays only if setup keeps its slack and the endpoint gains.
 if {$final eq ""} {
   set slower {SL L L R}
-  set swapped [dict create]
   set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
   for {set pass 1} {$pass <= 6} {incr pass} {
     # Path ends go stale once a cell is replaced, so their pins are read first
@@ -245,10 +257,8 @@ if {$final eq ""} {
 }
 
 # Buffers and sizing
-# ECO_BUFFERS=0 keeps the stage to threshold swaps. The reroute that buffers
-# need reroutes the whole block. On closure-2's drop (8 new cells, 18 nets)
-# its first route stopped with DRT-1231 after 23 minutes at 294 violations,
-# and the retry began at 688.
+# ECO_BUFFERS=0 keeps the stage to threshold swaps. Buffers need a new
+# detailed route (below).
 if {![info exists ::env(ECO_BUFFERS)]} {
   set ::env(ECO_BUFFERS) 1
 }
@@ -350,6 +360,21 @@ if {$final eq "" && $::env(ECO_BUFFERS)} {
     }
   }
 }
+# ECO_REROUTE=changed removes only those wires and routes them again among
+# the others. ECO_REROUTE=all (the default) removes every signal wire once
+# the incremental global route has given the changed nets their guides, and
+# routes the block again from its guides. The router reads the old wires of
+# a routed block back with its non-default rules against the rails: the base
+# ECO of eco-1 stalled at 164 violations on untouched clock nets, and the
+# drop of closure-2 stopped with DRT-1231 at 294, where the block's first
+# route from guides had ended clean. The first iteration of an incremental
+# route cost as much as a whole route in both.
+if {![info exists ::env(ECO_REROUTE)]} {
+  set ::env(ECO_REROUTE) all
+}
+if {$::env(ECO_REROUTE) ni {all changed}} {
+  error "eco: ECO_REROUTE is $::env(ECO_REROUTE), not all or changed"
+}
 if {$final eq "" && [llength $changed] > 0} {
   foreach name $changed {
     set wire [[$block findNet $name] getWire]
@@ -359,6 +384,13 @@ if {$final eq "" && [llength $changed] > 0} {
   }
   global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
   global_connect
+  if {$::env(ECO_REROUTE) eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
       dict incr actions rerouted
@@ -373,7 +405,8 @@ if {$final eq "" && [llength $changed] > 0} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set route_log $out/5_3_eco_route_$attempt.log
     utl::teeFileBegin $route_log
-    set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]
+    set iterations [expr {$::env(ECO_REROUTE) eq "all" ? 64 : 40}]
+    set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]
     utl::teeFileEnd
     if {!$failed} {
       dict set actions violations [drt::detailed_route_num_drvs]
@@ -456,7 +489,8 @@ foreach mode {func shift} {
   }
 }
 puts $report [format "%-34s %10d %10d" "router violations (ECO route)" $routed_violations [dict get $actions violations]]
-foreach {key title} {swaps "threshold swaps" added "cells added" hold_buffers "of which endpoint hold buffers" \
+puts $report [format "%-34s %10.1f %10.1f" "register skew of clk, SS (ps)" {*}[dict get $actions clock_skew]]
+foreach {key title} {swaps "threshold swaps" clock_swaps "of which clock leaf swaps" added "cells added" hold_buffers "of which endpoint hold buffers" \
   resized "cells resized" removed "cells removed" rerouted "nets routed again" \
   retries "routes stopped by DRT-1231"} {
   puts $report [format "%-34s %21d" $title [dict get $actions $key]]
