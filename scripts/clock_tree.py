@@ -107,9 +107,10 @@ def read_design(design, args):
         return f"SPEF {args.spef}"
     signal_nets = [net for net in design.getBlock().getNets() if net.getSigType() not in ("POWER", "GROUND")]
     if any(net.getWire() is not None for net in signal_nets):
-        tcl_call(design, "define_process_corner -ext_model_index 0 X")
-        tcl_call(design, f"extract_parasitics -ext_model_file {platform}/rcx_patterns.rules")
-        return "extracted from the routed layout"
+        # Extraction inside this session annotated clock arrivals about 150 ps
+        # below those read from the SPEF of the same layout (closure-3), so a
+        # routed database is read only with the SPEF that the flow wrote
+        fail(f"{args.database} is routed: give its SPEF with --spef")
     # As the flow estimates the tree, on M5 rather than the platform's clock wire
     tcl_call(design, "set_wire_rc -clock -layer M5")
     tcl_call(design, "estimate_parasitics -placement")
