@@ -136,6 +136,7 @@ proc centre {iterms} {
 walk_clock_tree
 index_children
 set leaves_added 0
+set leaves_halfway 0
 foreach parent [array names tree_sinks] {
   set registers {}
   foreach iterm $tree_sinks($parent) {
@@ -157,17 +158,68 @@ foreach parent [array names tree_sinks] {
     }
   }
   set net [[lindex $registers 0] getNet]
+  if {$parent ne ""} {
+    lassign [[[ord::get_db_block] findInst $parent] getLocation] driver_x driver_y
+    set driver_x [ord::dbu_to_microns $driver_x]
+    set driver_y [ord::dbu_to_microns $driver_y]
+  }
   foreach group $groups {
     set pins {}
     foreach iterm $group {
       lappend pins [clock_pin $iterm]
     }
+    # A group farther than a leaf's span from its driver gets its buffer
+    # halfway. At the group, the whole distance stayed on the branch net,
+    # shared with the other far groups: in closure-2 one such branch net of
+    # the drop carried 170 um of routed wire and 4.7 kOhm to three leaves,
+    # and its registers arrived 100 ps later than estimated.
+    lassign [centre $group] centre_x centre_y
+    set location [list $centre_x $centre_y]
+    if {$parent ne "" && abs($driver_x - $centre_x) + abs($driver_y - $centre_y) > $leaf_span} {
+      set location [list [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]]
+      incr leaves_halfway
+    }
     insert_buffer -buffer_cell $balance_buffer -net [sta::find_net [$net getName]] -load_pins $pins \
-      -location [centre $group] -buffer_name clkleaf_$leaves_added -net_name clkleafnet_$leaves_added
+      -location $location -buffer_name clkleaf_$leaves_added -net_name clkleafnet_$leaves_added
     incr leaves_added
   }
 }
-puts "clock_balance: $leaves_added leaf buffers added"
+puts "clock_balance: $leaves_added leaf buffers added, $leaves_halfway of them halfway to their driver"
+
+# Clock gates far from their driver
+# The tree builder counts each clock gate as a sink of the tree above it and
+# may feed it from a leaf buffer far away: in closure-2 the drop's
+# u_gate_send was fed over 54 um, and its clock pin saw 126.5 ps of slew at
+# TT on the routed layout against 27 ps estimated. A gate farther than a
+# leaf's span from its driver gets a buffer halfway.
+set gates_buffered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]]
+  if {$distance <= $leaf_span} {
+    continue
+  }
+  insert_buffer -buffer_cell $balance_buffer -net [sta::find_net [$net getName]] -load_pins [list [clock_pin $iterm]] \
+    -location [list [ord::dbu_to_microns [expr {($gate_x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($gate_y + $driver_y) / 2}]]] \
+    -buffer_name clkgate_$gates_buffered -net_name clkgatenet_$gates_buffered
+  puts [format "clock_balance: %s fed over %.1f um, buffered halfway" [$inst getName] $distance]
+  incr gates_buffered
+}
 estimate_parasitics -placement
 
 # Latency balance
