@@ -674,7 +674,8 @@ database it reads. After the clock-tree stage the figures are estimates from pla
 (clock wires as M5), and the script only reports them. At sign-off it reads the final
 SPEF and fails on a missed target.
 
-The tree is built in four steps (``flow/cts.tcl`` and ``flow/clock_balance.tcl``):
+The tree is built in five steps, four at the clock-tree stage (``flow/cts.tcl`` and
+``flow/clock_balance.tcl``) and one on the routed database (``flow/clock_tune.tcl``):
 
 1. The tree builder makes an H-tree of ``BUFx12_ASAP7_75t_L`` for the registers and one
    below each clock gate, with leaves of at most 16 sinks within 25 um.
@@ -683,7 +684,11 @@ The tree is built in four steps (``flow/cts.tcl`` and ``flow/clock_balance.tcl``
 3. Registers that the builder hangs directly on a branch net, beside other tree cells,
    get leaf buffers of their own (groups of at most 16 within 25 um). Before this step
    such registers arrived 60 to 90 ps early and could not be delayed apart from their
-   branch.
+   branch. A group farther than 25 um from its driver gets its buffer halfway, and so
+   does a clock gate fed from farther than 25 um, so that no branch net carries a long
+   wire to several far loads (in ``closure-2`` one such net of the drop delayed its
+   registers by 100 ps against the estimate, and a gate fed over 54 um saw 126.5 ps of
+   slew).
 4. From the root down, every subtree whose latest register arrives 15 ps or more before
    the latest register of ``clk`` gets ``BUFx2_ASAP7_75t_L`` pad buffers at its input,
    one for each 15 ps. A branch that is early as a whole is padded at its top, which for
@@ -692,6 +697,13 @@ The tree is built in four steps (``flow/cts.tcl`` and ``flow/clock_balance.tcl``
    pad step of the latest register, so no group needs a rule of its own.
 
 Setup and hold repair run only after step 4, against the balanced tree.
+
+5. On the routed database, before the ECO's data-path repair, leaf buffers and the
+   buffers above them take their threshold twins (no wire moves) from the ends of the
+   arrival range inwards, on the extracted parasitics, until the register skew at SS is
+   50 ps or setup and hold have no slack left to give. The routed leaf nets scatter
+   around the placement estimate by 9 to 14 ps (one standard deviation, between leaf
+   nets), which no wire model at the clock-tree stage predicted (run ``clock-tune``).
 
 Core reset
 ~~~~~~~~~~

@@ -107,10 +107,11 @@ Weaknesses and what was not run
   only. The early side enters only through the OCV skew.
 - ``report_clock_skew`` stops with a Tcl error (``can't read "clks"``) in this
   build, so the script does not use it.
-- No routed database exists yet, so the extraction path has not run. The
-  SPEF path has run once, on the development tree's placement parasitics
-  written out with ``estimate_parasitics -spef_file``, and gave the same table
-  as the estimate. ``make signoff`` passes each revision's ``6_final.spef``.
+- The extraction path (a routed database without ``--spef``) read clock
+  arrivals about 150 ps lower than the SPEF of the same layout when it first
+  ran on a routed database (run ``clock-tune``), so it was removed: the script
+  now fails on a routed database given without its SPEF. ``make signoff``
+  passes each revision's ``6_final.spef``.
 - Skew and insertion delay are reported at SS in the functional mode only.
   Other corners and modes are read only for clock-path slew, when a limit is
   set.
