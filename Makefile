@@ -89,3 +89,18 @@ scan-shift-faults: $(SCAN_DB)
 vt-share: $(OUT_DIR)/1_synth.v $(SCAN_DB)
 	scripts/vt_share.py $(OUT_DIR)/1_synth.v
 	scripts/vt_share.py $(SCAN_DB)
+
+# Known risks of the specification, from both final databases: setup slack
+# behind the shared adder, and routed metal density around the inner corner
+.PHONY: risks
+risks:
+	mkdir -p build/risks
+	for rev in base drop; do \
+	  REVISION=$$rev FINAL=build/flow/$$rev/6_final OUT=build/risks \
+	    openroad -no_init -no_splash -exit scripts/accumulators.tcl > build/risks/accumulators_$$rev.log 2>&1 \
+	    || { tail -5 build/risks/accumulators_$$rev.log; exit 1; }; \
+	  grep '^accumulators:' build/risks/accumulators_$$rev.log; \
+	  $(PYTHON_EXE) scripts/corner_density.py build/flow/$$rev/6_final.gds > build/risks/corner_density_$$rev.log \
+	    || { cat build/risks/corner_density_$$rev.log; exit 1; }; \
+	  grep 'mean of the' build/risks/corner_density_$$rev.log; \
+	done
