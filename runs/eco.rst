@@ -178,3 +178,84 @@ database was written, so neither ``flow/finish.tcl`` nor sign-off has read
 one, and the slew on the drop's scan-enable pins after the ECO is unknown.
 The pass-through branch (nothing to repair) and the branch where the swaps
 alone suffice did not run, since neither revision passes after the swaps.
+
+eco-2: buffers routed clean by a route of the whole block from its guides
+=========================================================================
+
+Both reroutes of ``eco-1`` that stalled began from the old wires of a routed
+block: the router read them back, and its first iteration cost as much as a
+whole route while leaving clock nets with the tree's non-default rule in
+spacing violations against the rails. The block's own first route, from its
+guides, had ended clean. So the stage (``ECO_REROUTE=all``, the default) now
+closes the incremental global route, which gives the changed nets their
+guides, removes every signal wire, and routes the block again from its
+guides with up to 64 iterations, as the route stage does. ``ECO_REROUTE=changed``
+keeps the old way.
+
+The run repeated the base trial of ``eco-1`` on the same routed database
+(base-5's ``5_2_route.odb``) at commit ec31737, with eight threads and the
+clock tuning off (``CLOCK_TUNE_SKEW=0``), while ``make signoff`` of
+``release-1.0`` ran beside it::
+
+    make -f flow/flow.mk build/eco_demo/base/5_3_eco.odb OUT_DIR=build/eco_demo/base REV=base \
+      THREADS=8 CLOCK_TUNE_SKEW=0 -o build/eco_demo/base/5_2_route.odb
+
+From ``logs/5_3_eco.log``::
+
+    eco:   93 s, 14 threshold swaps, hold WNS -0.1 ps
+    eco:  184 s, repair_design: 10 buffers
+    eco:  201 s, hold repair: 33 buffers, hold WNS 2.0 ps
+    eco:  205 s, 43 cells added, 0 resized, 0 removed
+    eco:  211 s, 57422 nets to route
+    [INFO DRT-0199]   Number of violations = 16398.
+    [INFO DRT-0199]   Number of violations = 2161.
+    [INFO DRT-0199]   Number of violations = 1425.
+    [INFO DRT-0199]   Number of violations = 41.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 05:28:35, elapsed time = 00:44:14, memory = 23352.52 (MB), peak = 26181.20 (MB)
+    eco: 3002 s, detailed route: 0 violations, 0 before
+    eco: 3084 s, eco func: setup WNS 1.2 ps, TNS 0.0 ps, hold WNS 1.7 ps, slew 13, capacitance 0, fanout 0
+    eco: 3100 s, eco shift: setup WNS 741.9 ps, TNS 0.0 ps, hold WNS 2.3 ps, slew 13, capacitance 0, fanout 0
+
+The 43 new cells and the 14 threshold swaps routed with no violation, and the
+database was written (``database written: buffers, sizing and reroute``).
+Its figures after a new extraction, in each mode as sign-off holds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base-5 routed
+     - after eco-2
+   * - setup WNS, functional (ps)
+     - +4.6
+     - +1.2
+   * - hold WNS, functional / shift (ps)
+     - -7.3 / -1.6
+     - +1.7 / +2.3
+   * - slew violators (pins)
+     - 39
+     - 13
+   * - router violations
+     - 0
+     - 0
+   * - cells added
+     -
+     - 43
+   * - run time
+     -
+     - 52 min, 44 of them in detailed routing
+
+The route of the whole block cost 3.4 ps of setup (the old wires are not
+kept), and 13 slew violators were left: ``repair_design`` at a margin of 10%
+sees new nets as pin loads only (EST-0027), and 13 pins came out over the
+limit once routed. A first run of the same command, started at the same
+commit, also routed to 0 violations (the same seven counts) and then stopped
+on a Tcl error, because the script was edited while it ran; OpenROAD reads
+its script as it goes. The report's row ``register skew of clk`` reads
+``0.0`` in both columns when the tuning is off.
+
+Not run: finishing and sign-off on this database, which is base-5's, built
+by an older flow.
