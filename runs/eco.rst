@@ -193,7 +193,7 @@ guides with up to 64 iterations, as the route stage does. ``ECO_REROUTE=changed`
 keeps the old way.
 
 The run repeated the base trial of ``eco-1`` on the same routed database
-(base-5's ``5_2_route.odb``) at commit ec31737, with eight threads and the
+(base-5's ``5_2_route.odb``) at commit 6baa9eb, with eight threads and the
 clock tuning off (``CLOCK_TUNE_SKEW=0``), while ``make signoff`` of
 ``release-1.0`` ran beside it::
 
