@@ -44,8 +44,9 @@ signoff-build-drop:
 	tail -20 build/flow/drop.log
 
 # RELEASE=1 runs sign-off with the release bars (signoff run --release), under
-# which an open item fails: the release run of a tagged commit.
-SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release,)
+# which an open item fails and the figures are compared with runs/signoff.csv
+# rather than written to it (signoff refuses --record with --release).
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release,--record)
 
 # Each step writes its name and exit code, so one failure does not hide the rest.
 # SIGNOFF OPEN exits 0 and passes here. SIGNOFF FAIL or ERROR does not.
@@ -55,9 +56,9 @@ signoff-check:
 
 # Sign-off tool
 # Both revisions side by side
-	signoff run signoff/jamesonite.toml --record $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite \
+	signoff run signoff/jamesonite.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite \
 	  > $(OWN_OUT)/signoff_base.log 2>&1; echo "signoff_base $$? $$(tail -1 $(OWN_OUT)/signoff_base.log)" >> $(OWN_RESULTS) & \
-	signoff run signoff/jamesonite_drop.toml --record $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite_drop \
+	signoff run signoff/jamesonite_drop.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite_drop \
 	  > $(OWN_OUT)/signoff_drop.log 2>&1; echo "signoff_drop $$? $$(tail -1 $(OWN_OUT)/signoff_drop.log)" >> $(OWN_RESULTS) & \
 	wait
 
