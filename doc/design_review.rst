@@ -181,7 +181,8 @@ three lanes unless the row says otherwise.
        of the northwest leg. With 2 um straps every 6.48 um a rail it reads 1.31% on
        VDD and 1.00% on VSS (``base-5``), and the drop 1.25% and 1.15% (``drop-5``).
        In ``closure-2`` the base reads 1.19% and 0.98%, the drop 1.26% and 0.98%.
-     - passes in ``base-5``, ``drop-5`` and ``closure-2``
+       In ``release-1.0`` the worst rail reads 1.19% on the base and 1.40% on the drop.
+     - passes in ``base-5``, ``drop-5``, ``closure-2`` and ``release-1.0``
    * - 16
      - Tuples that arrive before the start takes effect are dropped as stale, and the
        segment waits for them forever.

@@ -11,8 +11,9 @@ are specified in the Jamesonite-GKR interface document, and the design itself in
 Jamesonite-GKR specification. These notes cover what the chip team needs to place,
 connect, supply and time the block.
 
-Measured figures are from the last sign-off run, ``closure-2``, and every table of them
-names its run. Both revisions pass sign-off (see Status).
+Measured figures are from run ``closure-2`` unless a table names ``release-1.0``, and
+every table names its run. In release 1.0 the base is signed off and the drop is not
+(see Status).
 
 Instantiation
 -------------
@@ -479,14 +480,26 @@ These were not checked:
 * The abstract obstructs every layer over the whole L, so it shows nothing of the SRAM
   placement.
 * The timing check samples 26 of the 514 ports.
-* The drop's final views were built outside ``make signoff``, from its database rebuilt
-  by the ECO stage (``build/eco2`` in the run record).
+* In ``closure-2`` the drop's final views were built outside ``make signoff``, from its
+  database rebuilt by the ECO stage (``build/eco2`` in that run record). In
+  ``release-1.0`` both revisions' views were built and checked by ``make signoff``.
 
 Status
 ------
 
-Both revisions are SIGNOFF PASS in run ``closure-2``: the base from ``make signoff``,
-the drop from its routed database rebuilt by the ECO stage with one setup threshold
-swap. The project's own clock-tree script misses its design targets on both routed
-trees (register skew, and clock-pin slew at its 45 ps target), which is listed in
-``signoff/pending``. Sign-off's own limits on port skew and clock-pin slew are met.
+Release 1.0 (run ``release-1.0``, ``make signoff RELEASE=1`` from a clean clone of commit
+6baa9eb): the base is SIGNOFF PASS under ``signoff run --release``, with setup +8.4 ps at
+SS, hold +3.5 ps at FF, port registers 19.4 ps from the mean, clock-pin slew 29.8 ps at
+TT and IR drop 1.19%, and every one of the project's own scripts passes on it, the
+clock-tree design targets included. Its hand-off views were built and checked by that
+run: LEF against DEF, Liberty ports, Liberty timing at SS, TT and FF, and the two
+revisions' abstracts compared, all passing.
+
+The drop is not signed off in release 1.0: setup -49.7 ps at SS on the round-sum paths,
+port registers 68.6 ps from the mean against 46.9 ps, clock-pin slew 149.0 ps at TT
+against 60 ps and one signal pin at 408.8 ps (``signoff/pending``). Its views were built
+and checked the same way and pass their own checks, but they describe that failing
+database, so the chip must not time against the drop's release views. Its outline, pins,
+SRAMs and power grid equal the base's, so the floorplan and the power connection of the
+tile do not depend on which revision is placed. The last drop database that passed
+sign-off is that of run ``closure-2``.

@@ -129,31 +129,33 @@ tightest path groups of the placed base (2 to 6 ps left in ``base-2``, ideal clo
 On the routed databases, timed with their SPEF at SS in the functional mode with the test
 inputs low, the registers that this adder feeds end as follows:
 
-.. list-table:: Worst setup slack at SS behind the shared adder (final databases of ``closure-2``)
+.. list-table:: Worst setup slack at SS behind the shared adder (final databases of ``release-1.0``, ``make risks``)
    :header-rows: 1
 
    * - registers (124 each)
      - base
      - drop
    * - round sums, ``u_datapath.round_sum[2]``
-     - +26.3 ps
-     - +4.8 ps
+     - +24.1 ps
+     - -49.7 ps (9 negative)
    * - tree sums, ``u_datapath.tree_sum0[2]``
-     - +25.2 ps
-     - +6.1 ps
+     - +18.6 ps
+     - -20.0 ps (6 negative)
    * - tree sums, ``u_datapath.tree_sum1[2]``
-     - +23.0 ps
-     - +5.3 ps
+     - +22.7 ps
+     - -15.2 ps (6 negative)
    * - write bus, ``u_datapath.write_data``
-     - +31.7 ps
-     - +3.7 ps
+     - +26.6 ps
+     - -21.1 ps (6 negative)
 
-All 496 meet setup in both revisions. In ``drop-5`` ten of them failed, by up to 9.8 ps
-on the round sums. The worst round-sum path there started at
-``u_sequencer.pipe_leaf[15]_reg``, the negate select, whose clock arrived at 474 ps,
-while the round-sum register behind its two gates was clocked at 341 ps. With the two
-clocks equal the path would pass, so the miss came from the clock tree and not from the
-depth of the add, and the balanced tree of ``closure-2`` removed it.
+All 496 meet setup in the base. In the drop of ``release-1.0`` 27 fail, and the drop's
+worst path of all runs from ``u_array.recombine.result_valid_reg`` to
+``u_datapath.round_sum[2][69]_reg``, with the capture clock 33 ps ahead of the launch
+clock. In ``closure-2`` all 496 met setup in both revisions (+3.7 to +31.7 ps), and in
+``drop-5`` ten failed, by up to 9.8 ps on the round sums, where the worst path's capture
+register was clocked 133 ps before its launch. The miss therefore moves with the clock
+tree's draw more than with the depth of the add, and it is open for the drop
+(``signoff/pending``).
 
 Units
 -----
@@ -1052,7 +1054,41 @@ overstated the southwest by about 9 points):
      - 51.7%
      - 55.3%
 
-Global routing ended with no overflow on any layer in either revision (``GRT-0096``),
+In ``release-1.0`` global routing again ended with no overflow on any layer in either
+revision (``GRT-0096``; M2 demand 38.8% of its resource on the base and 42.6% on the drop),
+and both routed with no violation. ``make risks`` reads the routed metal around the inner
+corner from the final GDS (``scripts/corner_density.py``): 27 tiles of 10 um within 30 um
+of the corner, drawn metal over tile area, against the whole L.
+
+.. list-table:: Routed metal around the inner corner, ``release-1.0`` (corner mean / highest tile / whole L)
+   :header-rows: 1
+
+   * - layer
+     - base
+     - drop
+   * - M2
+     - 18.8 / 26.1 / 10.8%
+     - 19.9 / 28.2 / 11.4%
+   * - M3
+     - 17.2 / 26.1 / 9.2%
+     - 18.9 / 30.5 / 10.3%
+   * - M4
+     - 16.8 / 35.0 / 5.5%
+     - 20.9 / 39.8 / 6.5%
+   * - M5
+     - 15.8 / 29.8 / 10.9%
+     - 18.9 / 28.7 / 12.5%
+   * - M6
+     - 20.6 / 37.8 / 17.4%
+     - 23.4 / 39.5 / 18.1%
+   * - M7
+     - 15.7 / 28.9 / 11.0%
+     - 17.9 / 30.2 / 12.4%
+
+The corner carries about twice the L's mean metal on each layer and three times on M4,
+and it routed clean in both revisions.
+
+In ``closure-2``, global routing ended with no overflow on any layer in either revision,
 and both revisions routed with no violation. The last per-gcell reading is from
 ``drop-2``, where the demand within 20 um of the inner corner was 48.6% of the free
 tracks (64.8% on M2). In ``drop-5`` the router left one M2 spacing violation at

@@ -190,6 +190,36 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 65,324
      - 9,376.7
+   * - `eco-2 <eco.rst>`_
+     - base-5's routed base
+     - buffering ECO, route of the whole block from its guides
+     - +1.2
+     - 0
+     - +1.7
+     -
+     - 0
+     - 43 cells added
+     -
+   * - `release-1.0 <release-1.0.rst>`_
+     - base, 3 lanes
+     - make signoff RELEASE=1: routed, clock tuning, fill, GDS, release sign-off (SIGNOFF PASS)
+     - +8.4
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 60,280
+     - 8,698.0
+   * - `release-1.0 <release-1.0.rst>`_
+     - drop, 3 lanes
+     - the same, with the buffering ECO (SIGNOFF FAIL)
+     - -49.7
+     - -347.7
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 67,314
+     - 9,544.1
 
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
@@ -204,4 +234,7 @@ one. `closure-1 <closure-1.rst>`_ judged the designed clock and scan-enable
 trees before it, `notch <notch.rst>`_ found the cause of the drop's spacing
 violation, `eco-1 <eco.rst>`_ tried the buffering ECO on the routed databases
 of ``base-5`` and ``drop-5``, and `handoff <handoff.rst>`_ built and checked
-the hand-off views.
+the hand-off views. `clock-tune <clock-tune.rst>`_ diagnosed the routed trees of
+``closure-2`` and tuned them by threshold twins, ``eco-2`` (in
+`eco <eco.rst>`_) routed the buffering ECO clean, and
+`release-1.0 <release-1.0.rst>`_ is the release run of both revisions.

@@ -7,7 +7,8 @@ against 60 ps; clock-pin slew 55.8 and 126.5 ps at TT against 45 ps), while
 the same trees, estimated at the clock-tree stage, met them (33.8 and
 40.1 ps of skew, 26.7 and 27.0 ps of slew). This record gives the diagnosis
 and the second attempt at the targets. The first attempt is the designed
-tree of ``closure-1`` and ``closure-2``; the third is ``closure-3``.
+tree of ``closure-1`` and ``closure-2``; the third, the tree with halfway
+buffers and this tuning together, is ``release-1.0``.
 
 Where the routed tree departs from its estimate
 -----------------------------------------------
@@ -147,7 +148,7 @@ What was not run
 ----------------
 
 Neither tuned database went through finishing or sign-off here. In a whole
-run the tuning is part of the ECO stage (``closure-3``).
+run the tuning is part of the ECO stage (``release-1.0``).
 
 ``scripts/clock_tree.py`` on a routed database without ``--spef`` extracted
 the layout in its own session and read arrivals about 150 ps lower than the
