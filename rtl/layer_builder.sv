@@ -70,15 +70,26 @@ module layer_builder (
   assign source_base = 8'(9'd256 - (9'd2 << layer));
   assign target_base = 8'(9'd256 - (9'd1 << layer));
 
+  // Only the varying bits are held. A register of a constant bit is removed
+  // by synthesis, which leaves the RTL proof of the layout without a partner
+  // for it.
+  logic [1:0] cand_tree;
+  logic       cand_odd;
+  logic [7:0] cand_source;
+
   always_ff @(posedge clk) begin
     if (load) begin
-      cand_read0_sram <= {tree[1], 1'b0, tree[0], 1'b0};
-      cand_read1_sram <= {tree[1], 1'b0, tree[0], 1'b1};
-      cand_read0_word <= source_base + {1'b0, node};
-      cand_read1_word <= source_base + {1'b0, node};
-      cand_write_sram <= {tree[1], 1'b0, tree[0], node[0]};
+      cand_tree <= tree;
+      cand_odd <= node[0];
+      cand_source <= source_base + {1'b0, node};
       cand_write_word <= target_base + {2'b00, node[6:1]};
     end
   end
+
+  assign cand_read0_sram = {cand_tree[1], 1'b0, cand_tree[0], 1'b0};
+  assign cand_read1_sram = {cand_tree[1], 1'b0, cand_tree[0], 1'b1};
+  assign cand_write_sram = {cand_tree[1], 1'b0, cand_tree[0], cand_odd};
+  assign cand_read0_word = cand_source;
+  assign cand_read1_word = cand_source;
 
 endmodule

@@ -62,9 +62,3 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# The layer builder's read address has constant bits (cand_read1_sram is
-# {tree[1], 0, tree[0], 1}). Synthesis replaces the constant-one register by
-# its value, so the final netlist has no register for it.
-[[retimed]]
-registers = ["builder_read1_sram[0]"]
-reason = "a register whose input is the constant 1, replaced by that constant in synthesis"
