@@ -15,7 +15,7 @@ include eco/drop.mk
 include signoff.mk
 include flow/handoff.mk
 
-.PHONY: all vectors model-test bench bench-lanes mutants reset-xcheck early ci-function bumps scan-shift scan-shift-faults vt-share ci
+.PHONY: all vectors model-test bench bench-lanes mutants reset-xcheck fold-latency early ci-function bumps scan-shift scan-shift-faults vt-share ci
 
 all: bench
 
@@ -53,6 +53,10 @@ ci-function:
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
+# Fold latency and clock gate activity, with monitors bound into the RTL (Verilator)
+fold-latency:
+	tb/fold_latency.sh
+
 # Early sign-off on the database placed by the CI flow
 early:
 	signoff run signoff/jamesonite.toml --early $(OUT_DIR)/3_2_scan.odb --out $(SIGNOFF_OUT)/early
@@ -62,6 +66,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) drop-bench
 	$(MAKE) reset-xcheck
+	$(MAKE) fold-latency
 	$(MAKE) ci-flow OUT_DIR=build/ci/base
 	$(MAKE) early OUT_DIR=build/ci/base
 	$(MAKE) build/ci/base/3_3_place.odb OUT_DIR=build/ci/base

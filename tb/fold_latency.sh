@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Fold read-to-write-back latency over every bench run, base and drop (Verilator)
+# Fold latency and gated clock activity over every bench run, base and drop (Verilator)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -80,6 +80,7 @@ for revision in $revisions; do
       -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
       --top-module jamesonite_tb --Mdir "$dir/obj" -o bench \
       "$sram_model" "$root/tests/unit/icg_model.sv" "${sources[@]}" "$root/tb/fold_latency.sv" \
+      "$root/tb/clock_gate_activity.sv" \
       > "$dir/build.log" 2>&1; then
     echo "$revision: build failed, see $dir/build.log"
     status=1
@@ -96,6 +97,11 @@ for revision in $revisions; do
     code=$?
     if [ $code -ne 0 ] || ! grep -q '^BENCH PASS$' "$log" || grep -q -E '^BENCH FAIL|%Error' "$log"; then
       echo "$revision $name: the bench did not pass (exit $code), see $log"
+      status=1
+    fi
+    gates=$(grep -c '^clock_gate_activity: .* passed [0-9]* of' "$log")
+    if [ "$gates" -eq 0 ]; then
+      echo "$revision $name: no clock gate activity reported, see $log"
       status=1
     fi
     line=$(grep '^fold_latency: ' "$log" | tail -1)

@@ -935,12 +935,18 @@ module jamesonite_tb;
 
     task run_early_answers();
       bench_case workload = case_named("workload");
+      bench_case second = case_named("second");
 
       u_transcript.answer_early = 1;
       u_transcript.delay = 0;
       u_transcript.ready_percent = 70;
       u_tuples.gap_percent = 20;
       run_segment(workload);
+
+      // Every challenge queued right behind the ECHO
+      u_transcript.answer_early = 0;
+      u_transcript.answer_ahead = 1;
+      run_segment(second);
     endtask
 
     task run_registers();

@@ -16,6 +16,7 @@ module transcript_model (
   bit ready_hold = 1;
   int gap_percent = 0;
   bit answer_early = 0;
+  bit answer_ahead = 0;
 
   // Expected beats of the segment
   bench_case active_case;
@@ -91,9 +92,10 @@ module transcript_model (
     if (received == active_case.proof.size()) complete = 1;
 
     // Requests, from the kinds seen. An early answer goes out at the first beat of its
-    // request, and the engine must hold it until it is due.
+    // request, and the engine must hold it until it is due. Ahead, every challenge of the
+    // segment follows the START at once, in link order.
     case (proof_kind(beat))
-      PROOF_START: schedule(3, 1);
+      PROOF_START: schedule(answer_ahead ? active_case.challenges.size() : 3, 1);
       PROOF_ROOT: begin
         if (answer_early && received == 2) schedule(2, 0);
       end
