@@ -49,7 +49,12 @@ yosys proc
 memory_collect
 memory_map
 simplemap t:\$dff t:\$dffe t:\$adff t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre
+
+# Sort the design by name after every splitnets. splitnets adds its wires in
+# the order of the old wires' heap addresses, which shift with the length of
+# the checkout's path, and the later passes and ABC follow that order.
 splitnets
+sort
 yosys rename -wire -suffix _reg t:\$_*DFF*
 setattr -set keep 1 t:\$_*DFF* {%x:+[Q]} w:* %i
 setattr -set keep 1 t:\$_*DFF*
@@ -64,6 +69,7 @@ opt -purge
 # name of the register wire that they drive, which the keep attribute set
 # above puts ahead of the top-level wires that it also drives
 splitnets
+sort
 yosys rename -wire -suffix _reg t:\$_*DFF* n:\$* %i
 setattr -unset keep w:*
 setattr -unset keep t:\$_*DFF*
@@ -85,6 +91,7 @@ abc -exe [file normalize flow/abc_frozen.sh] -script $::env(FLOW_HOME)/scripts/a
   -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 splitnets
+sort
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
