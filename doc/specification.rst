@@ -1157,6 +1157,78 @@ outline. Each SRAM draws 3 mW at full activity (estimate). At SS on the workload
 routed base drops 1.31% on VDD and 1.00% on VSS (run ``base-5``); with the earlier mesh
 of 1.6 um straps every 12.96 um it dropped 3.72% at the top of the northwest leg.
 
+Timing margins
+--------------
+
+Each repair step of the flow aims above zero slack by what the later steps are measured
+to lose, so that a rebuild with a new netlist or placement still meets sign-off. We
+measured two differences on the runs that reached sign-off with the current layer
+assignment at global route:
+
+.. list-table:: Slack lost between steps (flow's view, functional mode unless named)
+   :header-rows: 1
+
+   * - run, revision
+     - setup at SS, global route to routed
+     - hold at FF, global route to routed
+     - setup at SS, routed flow to sign-off
+     - hold at FF, routed flow to sign-off
+   * - ``closure-3``, base
+     - 10.3 to -1.3 ps (-11.6)
+     - 15.0 to 4.4 ps (-10.6)
+     - 4.0 to 4.0 ps (0.0)
+     - 4.4 to 4.9 ps (+0.5); shift 8.0 to 4.9 ps (-3.1)
+   * - ``closure-3``, drop
+     - 10.9 to -11.4 ps (-22.3)
+     - 15.0 to 5.7 ps (-9.3)
+     - 3.2 to 2.2 ps (-1.0)
+     - 5.7 to 5.7 ps (0.0); shift 5.8 to 5.7 ps (-0.1)
+   * - ``rebuild-1``, base
+     - 10.0 to 8.0 ps (-2.0)
+     - 15 to 1.0 ps (-14.0)
+     - 8.0 to 8.75 ps (+0.75)
+     - 1.0 to 1.02 ps (0.0)
+   * - ``rebuild-1``, drop
+     - 10.1 to -4.9 ps (-15.0)
+     - 15 to 9.0 ps (-6.0)
+     - 3.9 to 3.5 ps (-0.4)
+     - 9.0 to 8.98 ps (0.0)
+
+``closure-3a`` routed the same databases as ``closure-3`` and adds no sample of the
+first two columns. Its drop read setup 1.0 ps in the flow and -0.03 ps at sign-off
+(-1.0), on an input-port path. The hold losses in shift mode come from the port
+``scan_in[3]``, whose input delay is taken at the mean clock arrival: the flow, with
+both corners loaded, places that arrival a few ps from where sign-off puts it.
+
+The margins follow from the largest loss of each kind, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin (``flow/config.mk``)
+     - value
+     - derivation
+   * - ``ECO_SETUP_MARGIN``
+     - 3 ps
+     - sign-off read setup up to 1.0 ps below the flow
+   * - ``ECO_HOLD_MARGIN``
+     - 5 ps
+     - sign-off read hold up to 3.1 ps below the flow
+   * - ``GRT_SETUP_MARGIN``
+     - 25 ps
+     - 22.3 ps lost from global route to routing, plus the ECO's 3 ps
+   * - ``GRT_HOLD_MARGIN``
+     - 20 ps
+     - 14.0 ps lost from global route to routing, plus the ECO's 5 ps
+   * - ``SETUP_MARGIN``, ``HOLD_MARGIN``
+     - 10 ps, 15 ps
+     - after the clock tree, on placement parasitics; global route repairs again
+
+The ECO passes the routed database on only when both modes read at least the ECO's
+margins. Otherwise threshold swaps, and then buffers and a new route, work up to them.
+Four samples are few, and the largest loss of each kind comes from a single run, so a
+rebuild can still lose more than these margins cover.
+
 Revisions
 ---------
 
@@ -1180,7 +1252,14 @@ placement and power grid (``compare_revisions``).
 RTL freeze
 ----------
 
-The RTL is frozen at commit b7ac2f7, with ``MUL_LANES`` = 3 and the outline at
-210.60 um. The placed and routed runs of both revisions start from it. A later change
-to ``rtl/`` needs a reason from a report, a review or a failing test, given in its
-commit message and in a record in ``runs/``.
+The RTL was frozen at commit b7ac2f7, with ``MUL_LANES`` = 3 and the outline at
+210.60 um. A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, given in its commit message and in a record in ``runs/``.
+
+One such change followed, in commit a8932e6. The layer builder held constant bits
+of its SRAM numbers in registers, which synthesis removes. The register that always
+holds 1 then had no partner in the netlist, and sign-off's RTL proof left the
+builder's outputs to random cycles in which the builder never runs, so the check
+failed on one netlist and passed on another (run ``rtl-proof``). The builder now
+registers only the varying bits and adds the constant ones after its registers. Its
+outputs are unchanged after the first job, and the drop's patch applies as before.

@@ -54,15 +54,22 @@ export CLOCK_TUNE_SECONDS ?= 900
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 20
 
-# Timing repair after the tree, in ps. Hold at FF lost 12 ps from global
-# route to the extracted layout in base-5 and drop-5 (5 ps margin, -7.3 ps
-# routed), and setup gained 5 to 10 ps.
+# Timing repair after the tree, in ps
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
 
-# ECO on the routed database: setup threshold swaps go on until the flow's
-# view reads this many ps (sign-off read 1 ps less on an input-port path)
+# Timing repair at global route, in ps. From global route to the extracted
+# routed database, setup fell by up to 22.3 ps and hold at FF by up to
+# 14.0 ps in four runs, so the targets are that loss plus the ECO's margins
+# below (doc/specification.rst, timing margins).
+export GRT_SETUP_MARGIN ?= 25
+export GRT_HOLD_MARGIN ?= 20
+
+# ECO on the routed database: the flow's view must read at least these
+# margins before the database goes on. Sign-off read setup up to 1.0 ps and
+# hold up to 3.1 ps below the flow's view.
 export ECO_SETUP_MARGIN ?= 3
+export ECO_HOLD_MARGIN ?= 5
 
 # Routing
 # Detailed route starts only when setup at global route is above this, in ps

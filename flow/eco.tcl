@@ -66,10 +66,12 @@ proc signoff_view {label} {
   return $view
 }
 
+# A view passes at the ECO's margins, which cover the difference between
+# this view and sign-off's
 proc view_passes {view} {
   dict for {mode figures} $view {
     dict with figures {
-      if {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0} {
+      if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $slew + $capacitance + $fanout > 0} {
         return 0
       }
     }
@@ -140,16 +142,18 @@ if {[dict get $actions clock_swaps] == 0 && [view_passes $routed]} {
 }
 
 # Threshold swaps for hold
-# Each cell on a failing hold path may take its next slower threshold (SLVT
-# to LVT, LVT to RVT). The twin has the same footprint and pins, so no wire
-# moves. A swap stays only if setup keeps its slack and the endpoint gains.
+# Each cell on a hold path under ECO_HOLD_MARGIN may take its next slower
+# threshold (SLVT to LVT, LVT to RVT). The twin has the same footprint and
+# pins, so no wire moves. A swap stays only if setup keeps its slack and the
+# endpoint gains.
 if {$final eq ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
   set slower {SL L L R}
-  set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+  set setup_floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
   for {set pass 1} {$pass <= 6} {incr pass} {
     # Path ends go stale once a cell is replaced, so their pins are read first
     set work {}
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
       lappend work [list [[$end vertex] pin] [[$end path] pins]]
     }
     if {[llength $work] == 0} {
@@ -159,7 +163,7 @@ if {$final eq ""} {
     foreach item $work {
       lassign $item endpoint pins
       foreach pin $pins {
-        if {[get_property $endpoint slack_min] >= 0} {
+        if {[get_property $endpoint slack_min] >= $hold_margin} {
           break
         }
         if {[sta::is_clock $pin] || [$pin is_top_level_port] || ![$pin is_driver]} {
@@ -201,7 +205,7 @@ if {$final eq ""} {
   # on an input-port path (proof_ready to proof_data[110]_reg).
   set margin $::env(ECO_SETUP_MARGIN)
   set faster {R L L SL}
-  set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+  set hold_floor [expr {min($::env(ECO_HOLD_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
   set setup_swaps 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set work {}
@@ -297,12 +301,9 @@ if {$final eq "" && $::env(ECO_BUFFERS)} {
   global_route -start_incremental -resistance_aware
   repair_design -slew_margin 10 -cap_margin 10
   eco_log [format "repair_design: %d buffers" [rsz::repair_design_buffer_count]]
-  repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffering -skip_gate_cloning
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
   eco_log [format "setup repair: setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  # A margin of 2 ps here, against the flow's 5 before routing: the timing is
-  # extracted, and the flow's view (test inputs free) is already the union of
-  # both modes. At 5 ps the drop took 228 hold buffers for a miss of 1.1 ps.
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   eco_log [format "hold repair: %d buffers, hold WNS %.1f ps" [rsz::hold_buffer_count] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -311,7 +312,7 @@ if {$final eq "" && $::env(ECO_BUFFERS)} {
   set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   for {set round 1} {$round <= 2} {incr round} {
     set ends {}
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
       lappend ends [get_full_name [[$end vertex] pin]]
     }
     foreach name $ends {

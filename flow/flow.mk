@@ -78,7 +78,7 @@ $(OUT_DIR)/4_1_cts.odb: $(OUT_DIR)/3_3_place.odb flow/cts.tcl flow/clock_balance
 	  || (tail -5 $(LOG_DIR)/4_1_clock_tree.log; rm -f $@; exit 1)
 	sed -n '/^clk design target/,/^$$/p' $(LOG_DIR)/4_1_clock_tree.log
 
-$(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/4_1_cts.odb flow/route.tcl $(TCL_COMMON)
+$(OUT_DIR)/5_1_grt.odb: $(OUT_DIR)/4_1_cts.odb flow/route.tcl flow/config.mk $(TCL_COMMON)
 	ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_grt.log; exit 1)
 	grep -E -A3 '^route:|GRT-0096' $(LOG_DIR)/5_1_grt.log | grep -vE 'Layer|^-' | tail -20
 

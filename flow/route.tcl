@@ -35,8 +35,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -resistance_aware -congestion_report_file $out/5_1_congestion_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(GRT_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20
   global_route -start_incremental -resistance_aware
   detailed_placement
   global_route -end_incremental -resistance_aware -congestion_report_file $out/5_1_congestion_timing.rpt
@@ -47,8 +47,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts "route: after the first repair"
   report_wns
   report_worst_slack -min
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(GRT_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20
 
   # Hold buffers and moved cells can leave weak drivers on long wires
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
