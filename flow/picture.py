@@ -8,7 +8,8 @@ lef_dir = os.path.join(platform, "lef")
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.macro_resolution_mode = 1
-config.produce_cell_outlines = False
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
 config.lef_pins_suffix = ".LEFPIN"
 config.lef_files = [os.path.join(lef_dir, name) for name in (
     "asap7_tech_1x_201209.lef",
@@ -20,12 +21,12 @@ config.lef_files = [os.path.join(lef_dir, name) for name in (
 
 # Layer, fill colour, frame colour, dither pattern (0 solid, 1 hollow)
 styles = [
+    ("OUTLINE", 0x000000, 0xffffff, 1),
     ("M4.OBS", 0x505050, 0x909090, 0),
     ("LVTN.OBS", 0x2e9e3e, 0x2e9e3e, 0),
     ("RVTN.OBS", 0x3060c0, 0x3060c0, 0),
     ("SLVTN.OBS", 0xd03030, 0xd03030, 0),
-    ("M4.PIN", 0xf0d000, 0xf0d000, 0),
-    ("M5.PIN", 0xf0d000, 0xf0d000, 0),
+    ("PORTS", 0xf0d000, 0xf0d000, 0),
 ]
 
 # A routed DEF (-rd routes=1) shows its signal layers instead of the
@@ -43,6 +44,22 @@ if globals().get("routes"):
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 layout = view.cellview(0).layout()
+
+# Die outline of the top cell only, and the port pins grown to be seen at
+# a small size
+top = view.cellview(0).cell
+outline = layout.find_layer(pya.LayerInfo("OUTLINE"))
+if outline is not None:
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index():
+            cell.shapes(outline).clear()
+marks = pya.Region()
+for name in ("M4.PIN", "M5.PIN"):
+    index = layout.find_layer(pya.LayerInfo(name))
+    if index is not None:
+        marks += pya.Region(top.shapes(index))
+mark_layer = layout.layer(pya.LayerInfo(1000, 0, "PORTS"))
+top.shapes(mark_layer).insert(marks.sized(int(1.2 / layout.dbu)))
 view.clear_layers()
 for name, fill, frame, dither in styles:
     for index in layout.layer_indexes():
