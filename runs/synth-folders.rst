@@ -1,0 +1,71 @@
+synth-folders: the same netlist from any folder
+===============================================
+
+Synthesis repeated from run to run in one folder but gave another netlist in a
+checkout at another path (50,282 cells against 50,942 for the base before
+closure-3). Each experiment below is ``make synth`` in clean clones, compared
+by the sha256 of ``1_synth.v``.
+
+Cause
+-----
+
+Clones at paths of equal length always gave the same netlist, and clones at
+paths of different length never did. A 300-character environment variable
+changed nothing. ABC was then run alone on one kept ``input.blif`` with the
+working folder, the environment and the constraint file's path each
+lengthened: all six outputs were identical, and identical to ABC's output
+inside Yosys, so ABC depends only on its input. That input already differed
+between folders.
+
+Dumps of the design after every step of ``flow/synth.tcl`` in two folders were
+identical through ``simplemap``. After the first ``splitnets`` they held the
+same lines in another order, and from ``synth -noabc`` on the content
+differed. ``splitnets`` alone, on the dump from before it, reordered its wires
+when a 40-character string had been stored in memory ahead of it. The pass
+keeps the wires it creates in the order of the old wires' heap addresses.
+Address randomization moves the whole heap, but the order of objects follows
+the sizes of earlier allocations, among them the folder's path, so runs repeat
+in one folder and differ between folders.
+
+The merged Liberty cache that Yosys keeps in ``/tmp`` was not the cause: each
+folder writes its own copy, all copies were byte-identical, and with the cache
+turned off (``libcache -scl -disable``) the netlist did not change.
+
+Fix
+---
+
+``flow/synth.tcl`` runs ``sort`` after each of its three ``splitnets``, which
+puts cells and wires in name order before the next pass reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, revision
+     - folders (path length)
+     - without ``sort``
+     - with ``sort``
+   * - 4dc0483, base
+     - two short, two long
+     - 51,134 (short), 50,708 (long)
+     - 49,837 in both
+   * - a8932e6, base
+     - short, long, middle
+     - 51,030 (short), 50,613 (long)
+     - 50,577 in all, sha256 b31c5483...
+   * - a8932e6, drop
+     - short, long
+     - 52,836 (short), 53,093 (long)
+     - 52,450 in both, sha256 677a9c6a...
+
+With ``sort``, each netlist also repeated on a second run in the same folder.
+Placement (``make place``, three threads) of the fixed base in a short and a
+long folder gave byte-identical ``3_3_place.def``, cell, timing and scan-chain
+reports, and logs that differ only in the folder's name.
+
+The netlist is a new draw for both revisions, so closure-3's layouts are not
+reproduced by this flow. ABC's own delay estimate for the fixed drop is
+1,034 ps, against 1,006 to 1,021 ps for the four earlier drop netlists.
+
+Not checked: other Yosys versions, and a machine where ``/tmp`` cannot hold
+the Liberty cache. Whether the flow repeats after placement in a second folder
+is recorded with the release run that follows.
