@@ -261,6 +261,47 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 64,142
      - 9,251.3
 
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - base, 3 lanes
+     - make signoff of 4dc0483 in another folder (SIGNOFF FAIL: rtl)
+     - +8.75
+     - 0
+     - +1.02 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - drop, 3 lanes
+     - the same run (SIGNOFF PASS)
+     - +3.49
+     - 0
+     - +8.98 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - `margins-1 <margins-1.rst>`_
+     - base, 3 lanes
+     - global route at 25 and 20 ps of margin, a8932e6
+     - +25.1
+     - 0
+     - +19.3 (FF)
+     - 0
+     -
+     -
+     -
+   * - `margins-1 <margins-1.rst>`_
+     - drop, 3 lanes
+     - the same
+     - +25.3
+     - 0
+     - +20.0 (FF)
+     - 0
+     -
+     -
+     -
+
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
 froze the die from the drop's netlist.
@@ -282,3 +323,7 @@ the hand-off views. `clock-tune <clock-tune.rst>`_ diagnosed the routed trees of
 (layer assignment) and why synthesis did not repeat, and
 `closure-3 <closure-3.rst>`_ is the run of record: both revisions SIGNOFF PASS
 from one ``make signoff``.
+`rebuild-1 <rebuild-1.rst>`_ rebuilt closure-3's flow in another folder and
+failed the base's RTL proof, whose cause is in `rtl-proof <rtl-proof.rst>`_;
+`synth-folders <synth-folders.rst>`_ found why the netlist followed the folder,
+and `margins-1 <margins-1.rst>`_ tried the derived margins at global route.
