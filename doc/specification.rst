@@ -644,6 +644,11 @@ flops of the corner. Every wrapper ORs the inverted reset into its enable, so th
 runs while the domain is in reset and every gated flop sees its synchronous reset. SE
 is driven by ``scan_en``, which opens every gate in shift mode.
 
+A gate passes a clock edge only in a cycle whose enable, reset or ``scan_en`` asks for
+it, and must pass it then. Sign-off's bench may not look inside the engine, so this is
+checked by a monitor bound into every wrapper (``make fold-latency``). A gate stuck
+open changes no output, only the power.
+
 Clock tree
 ~~~~~~~~~~
 
