@@ -12,7 +12,7 @@ Jamesonite-GKR specification. These notes cover what the chip team needs to plac
 connect, supply and time the block.
 
 Measured figures are from run ``closure-2`` unless a table names another run, and
-every table names its run. Both revisions are signed off in run ``closure-3`` (see
+every table names its run. Both revisions are signed off in run ``closure-4`` (see
 Status).
 
 Instantiation
@@ -482,25 +482,28 @@ These were not checked:
 * The timing check samples 26 of the 514 ports.
 * In ``closure-2`` the drop's final views were built outside ``make signoff``, from its
   database rebuilt by the ECO stage (``build/eco2`` in that run record). In
-  ``release-1.0`` both revisions' views were built and checked by ``make signoff``.
+  ``release-1.0``, ``closure-3`` and ``closure-4`` both revisions' views were built and
+  checked by ``make signoff``.
 
 Status
 ------
 
-Run ``closure-3`` (``make signoff`` from a clean clone of commit f68e5ac): both revisions
-are SIGNOFF PASS. The base has setup +4.0 ps at SS, hold +4.9 ps at FF, port registers
-23.2 ps from the mean, clock-pin slew 24.3 ps at TT and IR drop 1.18%; the drop has
-setup +2.2 ps, hold +5.7 ps, port registers 21.9 ps from the mean, clock-pin slew
-23.1 ps and IR drop 1.25%. Every one of the project's own scripts passes on both, the
-clock-tree design targets included. Both revisions' hand-off views were built and
-checked by that run: LEF against DEF, Liberty ports, Liberty timing at SS, TT and FF, and
-the two revisions' abstracts compared, all passing. The outline, pins, SRAMs and power
-grid of the drop equal the base's, so the floorplan and the power connection of the tile
-do not depend on which revision is placed.
+Run ``closure-4`` (``make signoff`` in the working checkout at commit 17f9fcc): both
+revisions are SIGNOFF PASS, with ``lock`` judged. The base has setup +3.1 ps at SS, hold
++7.7 ps at FF, port registers 25.6 ps from the mean, clock-pin slew 29.2 ps at TT and IR
+drop 1.19%; the drop has setup +13.5 ps, hold +10.5 ps, port registers 17.3 ps from the
+mean, clock-pin slew 27.9 ps and IR drop 1.28%. Every one of the project's own scripts
+passes on both, the clock-tree design targets included. Both revisions' hand-off views
+were built and checked by that run: LEF against DEF, Liberty ports, Liberty timing at
+SS, TT and FF, and the two revisions' abstracts compared, all passing. The outline, pins,
+SRAMs and power grid of the drop equal the base's, so the floorplan and the power
+connection of the tile do not depend on which revision is placed. Tables that name
+``closure-2`` have not been measured again on ``closure-4``.
 
-The views come from the databases of that run. A ``make signoff`` in another folder
-synthesizes a different netlist (the flow repeats only within one folder), so views
-rebuilt elsewhere describe a new layout and must be signed off again before use.
+The views come from the databases of that run. Synthesis and placement now repeat in
+any folder, but the flow after closure-4 runs OpenROAD with address randomization off,
+which changes the layout from the clock tree on. Views rebuilt with the current flow
+describe a new layout and must be signed off again before use.
 
 In release 1.0 (run ``release-1.0``) only the base was signed off; the drop's release
 views describe a database that failed setup, and are superseded.

@@ -1198,6 +1198,16 @@ assignment at global route:
      - 15 to 9.0 ps (-6.0)
      - 3.9 to 3.5 ps (-0.4)
      - 9.0 to 8.98 ps (0.0)
+   * - ``closure-4``, base
+     - 25.1 to 0.8 ps (-24.3)
+     - 20.0 to 4.0 ps (-16.0)
+     - 3.1 to 3.13 ps (0.0)
+     - 7.7 to 7.68 ps (0.0); shift 10.3 to 7.68 ps (-2.6)
+   * - ``closure-4``, drop
+     - 25.4 to 12.8 ps (-12.6)
+     - 19.7 to 1.5 ps (-18.2)
+     - 13.5 to 13.47 ps (0.0)
+     - 10.5 to 10.48 ps (0.0)
 
 ``closure-3a`` routed the same databases as ``closure-3`` and adds no sample of the
 first two columns. Its drop read setup 1.0 ps in the flow and -0.03 ps at sign-off
@@ -1205,7 +1215,8 @@ first two columns. Its drop read setup 1.0 ps in the flow and -0.03 ps at sign-o
 ``scan_in[3]``, whose input delay is taken at the mean clock arrival: the flow, with
 both corners loaded, places that arrival a few ps from where sign-off puts it.
 
-The margins follow from the largest loss of each kind, rounded up:
+The margins were set from the first four rows, each the largest loss of its kind
+rounded up:
 
 .. list-table::
    :header-rows: 1
@@ -1231,8 +1242,17 @@ The margins follow from the largest loss of each kind, rounded up:
 
 The ECO passes the routed database on only when both modes read at least the ECO's
 margins. Otherwise threshold swaps, and then buffers and a new route, work up to them.
-Four samples are few, and the largest loss of each kind comes from a single run, so a
-rebuild can still lose more than these margins cover.
+
+``closure-4``, the first run at these margins, lost more than any earlier run from
+global route to routing: 24.3 ps of setup on the base and 18.2 ps of hold on the drop.
+Its routed clock trees were also about 30 ps more skewed than before, and the ECO's
+clock tuning and threshold swaps made up the difference (26 and 106 swaps, no cell
+added). So the global-route targets cover the typical loss but not the worst, and it is
+the ECO's margins that carry a rebuild to sign-off. Those held: sign-off read both
+revisions within 0.04 ps of the flow's view after the ECO. We left the global-route
+targets where they are, because raising the hold target from 15 to 20 ps raised the
+hold lost in routing from at most 14.0 ps to 16.0 and 18.2 ps, for about 3,600 more
+hold buffers and half an hour more of global route.
 
 Revisions
 ---------

@@ -60,8 +60,9 @@ export HOLD_MARGIN ?= 15
 
 # Timing repair at global route, in ps. From global route to the extracted
 # routed database, setup fell by up to 22.3 ps and hold at FF by up to
-# 14.0 ps in four runs, so the targets are that loss plus the ECO's margins
-# below (doc/specification.rst, timing margins).
+# 14.0 ps in the four runs before closure-4, so the targets are that loss
+# plus the ECO's margins below. closure-4 lost up to 24.3 and 18.2 ps, and
+# the ECO made up the rest (doc/specification.rst, timing margins).
 export GRT_SETUP_MARGIN ?= 25
 export GRT_HOLD_MARGIN ?= 20
 

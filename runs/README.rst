@@ -302,6 +302,27 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
 
+   * - `closure-4 <closure-4.rst>`_
+     - base, 3 lanes
+     - make signoff in the working checkout: routed, ECO, fill, GDS, sign-off (SIGNOFF PASS)
+     - +3.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 63,858
+     - 8,954.6
+   * - `closure-4 <closure-4.rst>`_
+     - drop, 3 lanes
+     - the same run (SIGNOFF PASS)
+     - +13.5
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 67,457
+     - 9,464.5
+
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
 froze the die from the drop's netlist.
@@ -321,9 +342,12 @@ the hand-off views. `clock-tune <clock-tune.rst>`_ diagnosed the routed trees of
 `release-1.0 <release-1.0.rst>`_ is the release run of both revisions.
 `grt-layers <grt-layers.rst>`_ found why the drop lost 200 ps at global route
 (layer assignment) and why synthesis did not repeat, and
-`closure-3 <closure-3.rst>`_ is the run of record: both revisions SIGNOFF PASS
-from one ``make signoff``.
+`closure-3 <closure-3.rst>`_ was the run of record before: both revisions
+SIGNOFF PASS from one ``make signoff``.
 `rebuild-1 <rebuild-1.rst>`_ rebuilt closure-3's flow in another folder and
 failed the base's RTL proof, whose cause is in `rtl-proof <rtl-proof.rst>`_;
 `synth-folders <synth-folders.rst>`_ found why the netlist followed the folder,
 and `margins-1 <margins-1.rst>`_ tried the derived margins at global route.
+`closure-4 <closure-4.rst>`_ is the run of record: both revisions SIGNOFF PASS
+from ``make signoff`` in the working checkout, with the new layer builder, the
+sorted synthesis and the derived margins.

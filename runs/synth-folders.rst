@@ -67,5 +67,42 @@ reproduced by this flow. ABC's own delay estimate for the fixed drop is
 1,034 ps, against 1,006 to 1,021 ps for the four earlier drop netlists.
 
 Not checked: other Yosys versions, and a machine where ``/tmp`` cannot hold
-the Liberty cache. Whether the flow repeats after placement in a second folder
-is recorded with the release run that follows.
+the Liberty cache.
+
+After placement
+---------------
+
+Run ``closure-4`` (in the working checkout) and a clone of the same commit at
+another path built both revisions to global route with seven threads. The
+netlists, ``3_3_place.def`` and every placement and scan report were
+identical, and so were the clock tree's reports. The logs first differed at
+the ``optimize_mirroring`` after the tree's timing repair (base: 22,771
+against 22,770 cells mirrored, the same HPWL before), and global route then
+ended at +20.0 against +19.7 ps of hold on the base. Three more runs of that
+stage from the same placed base mirrored 22,770, 22,770 and 22,769 cells, one
+of them at paths of the same length as ``closure-4``'s, and in closure-3 two
+runs in one folder had mirrored 23,177 and 23,174. So this step does not
+repeat even in one folder. The two databases held the same cells and nets in
+the same order, and only three hold buffers differed, in orientation. The
+mirroring pass keeps its candidates in containers keyed by object address, so
+its ties fall with address randomization.
+
+Two fixes were each tried on the placed base of ``closure-4`` in two clones at
+paths of different length (four threads), through the tree and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - tree reports, ``5_1_grt_timing.rpt``, ``route.guide``
+     - global route, setup / hold
+   * - no ``optimize_mirroring`` after the tree's repair
+     - identical in both folders
+     - +25.1 / +17.0 ps
+   * - every OpenROAD step under ``setarch -R`` (no address randomization)
+     - identical in both folders (22,769 cells mirrored in each)
+     - +25.1 / +19.7 ps
+
+The flow takes the second, since it leaves the steps as they are and covers
+any other pass that orders by address. Later stages were not compared between
+folders, and the drop's pair is recorded below when it ends.
