@@ -104,5 +104,17 @@ paths of different length (four threads), through the tree and global route:
      - +25.1 / +19.7 ps
 
 The flow takes the second, since it leaves the steps as they are and covers
-any other pass that orders by address. Later stages were not compared between
-folders, and the drop's pair is recorded below when it ends.
+any other pass that orders by address.
+
+The drop's pair under ``setarch -R``, from closure-4's placed drop, did not
+fully repeat. Its tree reports, ``5_1_grt_timing.rpt``, ``5_1_grt_paths.rpt``
+and ``route.guide`` were identical in both folders (+25.2 ps of setup, +19.9
+ps of hold), but the mirroring step flipped 24,451 cells in one folder and
+24,450 in the other, and three buffers (``input6842``, ``hold9645``,
+``hold15917``) stand in another orientation. Without address randomization
+the addresses still follow the sizes of earlier allocations, so a tie can
+still fall by the folder. Detailed routing sees those pins, so the two
+layouts may part there. Removing the mirroring after the tree as well (the
+first attempt above, on top of ``setarch -R``) was started on the drop's
+pair and had not ended when this record was written. Later stages were not
+compared between folders.
