@@ -114,7 +114,9 @@ ps of hold), but the mirroring step flipped 24,451 cells in one folder and
 ``hold15917``) stand in another orientation. Without address randomization
 the addresses still follow the sizes of earlier allocations, so a tie can
 still fall by the folder. Detailed routing sees those pins, so the two
-layouts may part there. Removing the mirroring after the tree as well (the
-first attempt above, on top of ``setarch -R``) was started on the drop's
-pair and had not ended when this record was written. Later stages were not
-compared between folders.
+layouts may part there. With the mirroring after the tree removed as well (the
+first attempt above, on top of ``setarch -R``), the drop's two tree
+databases held every cell at the same place and in the same orientation,
+with the same cell and net order, and the tree reports were identical. Global
+route of that pair had not ended when this record was written, and the flow
+still mirrors after the tree. Later stages were not compared between folders.
