@@ -132,7 +132,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: after the tree's repair it met ties that it
+# broke by object address, and flipped other cells in another folder or run
+# (runs/synth-folders.rst). The one after global placement repeats.
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -22,8 +22,9 @@ endif
 export RTL_FILES
 
 # Address randomization off: some OpenROAD passes (the mirroring after the
-# tree's repair among them) break ties in the order of object addresses, and
-# the same database gave another layout from run to run and folder to folder
+# tree's repair, since removed, among them) break ties in the order of object
+# addresses, and the same database gave another layout from run to run and
+# folder to folder
 OPENROAD_RUN = setarch -R openroad -no_init -no_splash -exit
 LOG_DIR = $(OUT_DIR)/logs
 TCL_COMMON = flow/setup.tcl constraints/func.sdc
