@@ -11,9 +11,8 @@ are specified in the Jamesonite-GKR interface document, and the design itself in
 Jamesonite-GKR specification. These notes cover what the chip team needs to place,
 connect, supply and time the block.
 
-Measured figures are from run ``closure-2`` unless a table names another run, and
-every table names its run. Both revisions are signed off in run ``closure-4`` (see
-Status).
+Measured figures are from run ``release-1.1``, the release run of both revisions, unless
+a table names another run, and every table names its run (see Status).
 
 Instantiation
 -------------
@@ -189,17 +188,17 @@ power of its own. The IR and power figures below rest on that model and are esti
    :header-rows: 1
 
    * - figure
-     - base, ``closure-2``
-     - drop, ``closure-2``
+     - base, ``release-1.1``
+     - drop, ``release-1.1``
    * - VDD drop (at most 3%)
-     - 1.19% (7.52 mV), at (101.41, 209.25) um
-     - 1.26% (7.93 mV), at (204.66, 90.45) um
+     - 1.19% (7.52 mV), at (101.47, 209.25) um
+     - 1.28% (8.05 mV), at (191.70, 85.05) um
    * - VSS drop (at most 3%)
-     - 0.98% (6.16 mV), at (108.00, 11.34) um
-     - 0.98% (6.18 mV), at (108.32, 8.10) um
+     - 0.97% (6.09 mV), at (108.05, 8.64) um
+     - 1.27% (7.98 mV), at (108.73, 12.42) um
    * - power of the block
-     - 88.6 mW
-     - 91.1 mW
+     - 88.9 mW
+     - 91.2 mW
 
 Clocks and resets
 -----------------
@@ -287,37 +286,40 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``. Setup uncertainty is 28 ps and
 uncertainty 8 ps, with 5% on-chip variation. ``rst_n`` only has to reach its synchronizer
 within one core cycle (938 ps in functional mode, 3 ns in shift mode), with no hold check.
 
-The clock reaches the registers of the block at these times after the clock port, from
-sign-off (functional mode, extracted parasitics). The port registers are the flops behind
-the ports, and sign-off allows them 5% of the period (46.9 ps) from the mean.
+The clock reaches the registers of the block at these mean times after the clock port,
+as sign-off reports them (functional mode, extracted parasitics). The port registers are
+the flops behind the ports, and sign-off allows them 5% of the period (46.9 ps) from the
+mean: the farthest was 17.5 ps away in both revisions, at the worst corner.
 
-.. list-table:: Clock arrival at the registers
+.. list-table:: Mean clock arrival at the registers
    :header-rows: 1
 
    * - clock, corner
-     - base, ``closure-2``: mean, farthest port register from it
-     - drop, ``closure-2``: mean, farthest port register from it
+     - base, ``release-1.1``
+     - drop, ``release-1.1``
    * - ``clk``, SS
-     - 427.2 ps, 19.7 ps
-     - 486.3 ps, 41.0 ps
+     - 461.6 ps
+     - 473.6 ps
    * - ``clk``, TT
-     - 316.0 ps, 15.8 ps
-     - 360.0 ps, 36.9 ps
+     - 338.9 ps
+     - 349.6 ps
    * - ``clk``, FF
-     - 252.2 ps, 18.9 ps
-     - 287.6 ps, 34.3 ps
+     - 268.6 ps
+     - 278.6 ps
    * - ``ring_clk``, SS
-     - 97.6 ps, 1.2 ps
-     - 101.6 ps, 2.4 ps
+     - 102.5 ps
+     - 103.2 ps
    * - ``ring_clk``, TT
-     - 72.8 ps, 1.1 ps
-     - 75.7 ps, 2.2 ps
+     - 75.7 ps
+     - 76.2 ps
    * - ``ring_clk``, FF
-     - 58.5 ps, 1.1 ps
-     - 60.9 ps, 2.2 ps
+     - 60.5 ps
+     - 60.9 ps
 
-Note that the drop's ``clk`` latency is about 59 ps longer than the base's at SS. A chip
-clock tree balanced to one revision's latency must be rebalanced for the other.
+The drop's ``clk`` latency is about 12 ps longer than the base's at SS (10 ps at FF). A
+chip clock tree balanced to one revision's latency must allow for the other's, or be
+rebalanced for it. Each rebuild of the layout moves these figures by a few ps, so the
+chip must take them from the views that it integrates.
 
 The Liberty models carry no on-chip variation, because ``write_timing_model`` sets the
 derates aside. A chip-level derate then covers the clock-to-output arcs but not the
@@ -340,12 +342,12 @@ stitched by location after placement, so each revision has its own order and len
 
    * - chains
      - clock
-     - flops each, base (``closure-2``)
-     - flops each, drop (``closure-2``)
+     - flops each, base (``release-1.1``)
+     - flops each, drop (``release-1.1``)
    * - 0 to 6
      - ``clk``
-     - 1,233
-     - 1,330 or 1,331
+     - 1,231 or 1,232
+     - 1,328 or 1,329
    * - 7
      - ``ring_clk``
      - 130
@@ -451,9 +453,9 @@ another folder.
 Checks on the views
 -------------------
 
-The views of ``closure-2`` were built and checked by ``make signoff`` (base and the
-drop's first database), and those of the drop's rebuilt database by ``make handoff`` and
-``make handoff-check`` on it (run records ``closure-2`` and ``handoff``). Every check passed:
+The views of both revisions were built and checked by the release run ``release-1.1``
+(``make signoff RELEASE=1`` at commit c4910e4), in its hand-off step and its own steps.
+Every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -480,30 +482,28 @@ These were not checked:
 * The abstract obstructs every layer over the whole L, so it shows nothing of the SRAM
   placement.
 * The timing check samples 26 of the 514 ports.
-* In ``closure-2`` the drop's final views were built outside ``make signoff``, from its
-  database rebuilt by the ECO stage (``build/eco2`` in that run record). In
-  ``release-1.0``, ``closure-3`` and ``closure-4`` both revisions' views were built and
-  checked by ``make signoff``.
+* Views from earlier runs (``closure-2`` to ``closure-4``) describe other layouts and are
+  superseded.
 
 Status
 ------
 
-Run ``closure-4`` (``make signoff`` in the working checkout at commit 17f9fcc): both
-revisions are SIGNOFF PASS, with ``lock`` judged. The base has setup +3.1 ps at SS, hold
-+7.7 ps at FF, port registers 25.6 ps from the mean, clock-pin slew 29.2 ps at TT and IR
-drop 1.19%; the drop has setup +13.5 ps, hold +10.5 ps, port registers 17.3 ps from the
-mean, clock-pin slew 27.9 ps and IR drop 1.28%. Every one of the project's own scripts
-passes on both, the clock-tree design targets included. Both revisions' hand-off views
-were built and checked by that run: LEF against DEF, Liberty ports, Liberty timing at
-SS, TT and FF, and the two revisions' abstracts compared, all passing. The outline, pins,
-SRAMs and power grid of the drop equal the base's, so the floorplan and the power
-connection of the tile do not depend on which revision is placed. Tables that name
-``closure-2`` have not been measured again on ``closure-4``.
+Release 1.1 (run ``release-1.1``, ``make signoff RELEASE=1`` in the working checkout at
+commit c4910e4, then ``make signoff-check RELEASE=1`` on the same databases after the
+record was renewed): both revisions are SIGNOFF PASS under ``signoff run --release``, with ``lock`` judged. The base has setup +6.9 ps at SS, hold +8.0 ps at FF, port
+registers 17.5 ps from the mean, clock-pin slew 29.5 ps at TT and IR drop 1.19%; the drop
+has setup +17.8 ps, hold +5.7 ps, port registers 17.5 ps from the mean, clock-pin slew
+26.6 ps and IR drop 1.28%. Every one of the project's own scripts passes on both, the
+clock-tree design targets included. Both revisions' hand-off views were built and checked
+by that run: LEF against DEF, Liberty ports, Liberty timing at SS, TT and FF, and the two
+revisions' abstracts compared, all passing. Each manifest names commit c4910e4. The
+outline, pins, SRAMs and power grid of the drop equal the base's, so the floorplan and
+the power connection of the tile do not depend on which revision is placed.
 
-The views come from the databases of that run. Synthesis and placement now repeat in
-any folder, but the flow after closure-4 runs OpenROAD with address randomization off,
-which changes the layout from the clock tree on. Views rebuilt with the current flow
-describe a new layout and must be signed off again before use.
+The netlists and placements of both revisions repeat in any folder, and so do the clock
+tree and global route (run record ``synth-folders``). Detailed routing and later stages
+were built once, in this run; a rebuild in another folder has not been compared past
+global route, so the chip should integrate the release's views rather than a rebuild.
 
-In release 1.0 (run ``release-1.0``) only the base was signed off; the drop's release
-views describe a database that failed setup, and are superseded.
+Release 1.0 (run ``release-1.0``) signed off the base only, and its views, like those of
+``closure-2`` to ``closure-4``, are superseded.

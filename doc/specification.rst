@@ -1208,6 +1208,16 @@ assignment at global route:
      - 19.7 to 1.5 ps (-18.2)
      - 13.5 to 13.47 ps (0.0)
      - 10.5 to 10.48 ps (0.0)
+   * - ``release-1.1``, base
+     - 25.1 to 6.9 ps (-18.2)
+     - 17.0 to 6.1 ps (-10.9)
+     - 6.9 to 6.89 ps (0.0)
+     - 8.0 to 8.03 ps (0.0); shift 8.2 to 8.03 ps (-0.2)
+   * - ``release-1.1``, drop
+     - 25.4 to 17.9 ps (-7.5)
+     - 16.8 to -5.5 ps (-22.3)
+     - 17.8 to 17.80 ps (0.0)
+     - 5.7 to 5.75 ps (0.0)
 
 ``closure-3a`` routed the same databases as ``closure-3`` and adds no sample of the
 first two columns. Its drop read setup 1.0 ps in the flow and -0.03 ps at sign-off
@@ -1253,6 +1263,15 @@ revisions within 0.04 ps of the flow's view after the ECO. We left the global-ro
 targets where they are, because raising the hold target from 15 to 20 ps raised the
 hold lost in routing from at most 14.0 ps to 16.0 and 18.2 ps, for about 3,600 more
 hold buffers and half an hour more of global route.
+
+The release run ``release-1.1``, whose flow no longer mirrors cells after the tree so
+that its layouts repeat in any folder (run record ``synth-folders``), bore this out.
+Global route ended about 3 ps short of its hold target in both revisions, the drop then
+lost 22.3 ps of hold in routing, the largest loss yet, and its routed tree was 82 ps
+skewed. The ECO's tuning (88 clock leaf swaps) and one hold swap brought it to +5.7 ps,
+and sign-off read it within 0.05 ps. The routed loss of hold thus spreads from 6 to 22
+ps between runs of one flow, and only the ECO's margin, applied on the routed database,
+is reliable.
 
 Revisions
 ---------

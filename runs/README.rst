@@ -322,6 +322,26 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 67,457
      - 9,464.5
+   * - `release-1.1 <release-1.1.rst>`_
+     - base, 3 lanes
+     - make signoff RELEASE=1 in the working checkout: routed, ECO, fill, GDS, sign-off under the release bars (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 63,840
+     - 8,948.6
+   * - `release-1.1 <release-1.1.rst>`_
+     - drop, 3 lanes
+     - the same run (SIGNOFF PASS after the record was renewed)
+     - +17.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 67,474
+     - 9,477.2
 
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
@@ -348,6 +368,8 @@ SIGNOFF PASS from one ``make signoff``.
 failed the base's RTL proof, whose cause is in `rtl-proof <rtl-proof.rst>`_;
 `synth-folders <synth-folders.rst>`_ found why the netlist followed the folder,
 and `margins-1 <margins-1.rst>`_ tried the derived margins at global route.
-`closure-4 <closure-4.rst>`_ is the run of record: both revisions SIGNOFF PASS
-from ``make signoff`` in the working checkout, with the new layer builder, the
-sorted synthesis and the derived margins.
+`closure-4 <closure-4.rst>`_ was the first run with the new layer builder, the
+sorted synthesis and the derived margins: both revisions SIGNOFF PASS from
+``make signoff`` in the working checkout. `release-1.1 <release-1.1.rst>`_ is
+the run of record: the release run of both revisions under ``--release``,
+with the flow that repeats in any folder through global route.

@@ -114,9 +114,52 @@ ps of hold), but the mirroring step flipped 24,451 cells in one folder and
 ``hold15917``) stand in another orientation. Without address randomization
 the addresses still follow the sizes of earlier allocations, so a tie can
 still fall by the folder. Detailed routing sees those pins, so the two
-layouts may part there. With the mirroring after the tree removed as well (the
-first attempt above, on top of ``setarch -R``), the drop's two tree
-databases held every cell at the same place and in the same orientation,
-with the same cell and net order, and the tree reports were identical. Global
-route of that pair had not ended when this record was written, and the flow
-still mirrors after the tree. Later stages were not compared between folders.
+layouts may part there.
+
+The flow therefore takes both attempts: OpenROAD under ``setarch -R`` and no
+``optimize_mirroring`` after the tree's repair (commit c4910e4). The
+mirroring after global placement stays, since placement repeated with it.
+
+With both
+---------
+
+Databases were compared by a dump of every instance (name, master, location,
+orientation, placement status) and every net with its pins, in the
+database's own order, written by OpenROAD from each ``.odb``; reports and
+``route.guide`` byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - folders
+     - ``1_synth.v``, ``3_3_place.def``
+     - tree: database dump and the five ``4_1_cts_*.rpt``
+     - global route: database dump, ``5_1_grt_timing.rpt``,
+       ``5_1_grt_paths.rpt``, ``5_1_grt_wns.txt``, ``route.guide``
+   * - base
+     - ``det2/a2`` and ``det2/a2_much_longer_folder_name`` (no mirroring
+       after the tree, address randomization on, four threads), and the
+       release run in the working checkout (both, seven threads)
+     - identical to closure-4 (sha256 b31c5483...)
+     - identical in all three
+     - identical in all three; +25.1 ps of setup at SS, +17.0 ps of hold at FF
+   * - drop
+     - ``det2/a4`` and ``det2/a4_much_longer_folder_name`` (both, tree at
+       four threads, global route of ``a4`` at seven), and the release run
+     - identical to closure-4 (sha256 677a9c6a...)
+     - identical in all three
+     - identical in ``a4`` and the release run; +25.4 ps of setup, +16.8 ps
+       of hold
+
+So two folders at paths of different length, and a third run in the working
+checkout, give the same netlist, placement, tree and global route for both
+revisions, and the tree does not depend on the thread count (four against
+seven). The ``a4`` pair started from closure-4's placed drop, which is
+identical to the release run's. Detailed routing, the ECO and the final
+databases were not compared between folders: the release run is the only
+full run of this flow.
+
+Global route now ends about 3 ps short of its 20 ps hold target in both
+revisions (+17.0 and +16.8 ps at FF, against +20.0 and +19.7 ps with the
+mirroring in closure-4); the ECO's hold margin of 5 ps is what sign-off sees.
