@@ -64,7 +64,7 @@ project's own steps after it.
      - 07:38 to 08:17 (39 min)
      - 08:17 to 08:58 (40 min, after waiting for the base's)
    * - ECO (extraction, tuning, swaps)
-     - 08:17 to 09:01, of which 43 min waiting for the drop's route
+     - 08:17 to 09:01, of which 40 min waiting for the drop's route
      - 08:58 to 09:07 (9 min)
    * - fill, final reports, GDS
      - to 09:04
@@ -74,9 +74,9 @@ project's own steps after it.
      -
    * - both ``signoff run --release`` side by side
      - 09:16 to 09:35 (19 min)
-     - 09:16 to 09:37 (20 min)
+     - 09:16 to 09:36 (20 min)
    * - the project's own steps
-     - 09:37 to 09:47 (10 min)
+     - 09:36 to 09:47 (11 min)
      -
 
 The drop failed ``record`` because its figures were recorded from
@@ -214,12 +214,12 @@ flow's view after the ECO.
      - 467,623 um, 700,368 / 493,843 um, 735,902
      - 462,396 um, 654,864 / 510,738 um, 704,153
    * - router violations, DRC
-     - 0, clean / 0, clean
+     - 0, clean (``drc`` passed) / 0, clean
      - 0, clean / 0, clean
      - 0, clean / 0, clean
    * - lines, branches, mutants (all, control)
+     - not in its record
      - 100%, 99.0%, 90%, 100% / 100%, 99.3%, 93.3%, 95%
-     - the same
      - the same
    * - run time of the make run
      - 1 h 56 min (clone)
