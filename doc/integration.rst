@@ -501,9 +501,9 @@ outline, pins, SRAMs and power grid of the drop equal the base's, so the floorpl
 the power connection of the tile do not depend on which revision is placed.
 
 The netlists and placements of both revisions repeat in any folder, and so do the clock
-tree and global route (run record ``synth-folders``). Detailed routing and later stages
-were built once, in this run; a rebuild in another folder has not been compared past
-global route, so the chip should integrate the release's views rather than a rebuild.
+tree and global route (run record ``synth-folders``). The drop's final database also
+repeated in a second folder; the base's was not rebuilt past global route elsewhere. The
+chip should integrate the release's views, whose checksums the manifests give.
 
 Release 1.0 (run ``release-1.0``) signed off the base only, and its views, like those of
 ``closure-2`` to ``closure-4``, are superseded.

@@ -288,8 +288,9 @@ FF, and the comparison of the two abstracts, passed in both runs.
 Open
 ----
 
-- Detailed routing, the ECO and the final databases have been built by this
-  run only; they were not repeated in another folder.
+- The drop's routed and final databases were repeated in another folder
+  (``synth-folders``) and came out identical; the base's were not repeated
+  past global route.
 - Global route ends about 3 ps short of its hold target, and the drop lost
   22.3 ps of hold in routing, which the ECO's clock tuning made up.
 - The routed clock trees came out 82 ps skewed, as in ``closure-4``, and only

@@ -156,9 +156,16 @@ So two folders at paths of different length, and a third run in the working
 checkout, give the same netlist, placement, tree and global route for both
 revisions, and the tree does not depend on the thread count (four against
 seven). The ``a4`` pair started from closure-4's placed drop, which is
-identical to the release run's. Detailed routing, the ECO and the final
-databases were not compared between folders: the release run is the only
-full run of this flow.
+identical to the release run's.
+
+After the release run, ``det2/a4`` took its drop on from global route with
+the release's settings (detailed route at 12 threads, then the ECO and
+fill). The DEF written from ``5_2_route.odb`` was byte-identical to the
+release run's (sha256 bfb90fb2...), as were ``5_2_route_drc.rpt``, the
+router's wire lengths, ``5_3_eco.rpt`` (but for its run time, 330 against
+336 s), the final reports, ``6_final.v`` and ``6_final.def``. So the drop's
+final database repeats in another folder. The base was not taken past global
+route in a second folder, and no GDS was compared.
 
 Global route now ends about 3 ps short of its 20 ps hold target in both
 revisions (+17.0 and +16.8 ps at FF, against +20.0 and +19.7 ps with the
