@@ -688,11 +688,10 @@ The tree is built in six steps, four at the clock-tree stage (``flow/cts.tcl`` a
 
 1. The tree builder makes an H-tree of ``BUFx12_ASAP7_75t_L`` for the registers and one
    below each clock gate, with leaves of at most 16 sinks within 25 um. Its root nets
-   keep the default wire rule. With the builder's double spacing they extracted about a
-   fifth less capacitance than every estimate assumes, which the tuning of step 5
-   cannot see. Run ``recover-1`` later found the opposite on the base: with the rule
-   kept and step 5, the routed skew was 53.0 ps instead of 74.6 ps, at twice the
-   detailed-route time and memory. The flow has not yet taken that tree.
+   keep the builder's non-default rule (double spacing). In run ``recover-1``, with
+   step 5, the base's routed register skew before the ECO's tuning was 53.0 ps with the
+   rule and 74.6 ps without it (attempts A5 and A4), at twice the detailed-route time
+   and memory.
 2. The SRAM clock pins are taken off the builder's macro tree, and each SRAM gets a
    ``BUFx12`` of its own on the net that feeds the nearest register leaf.
 3. Registers that the builder hangs directly on a branch net, beside other tree cells,

@@ -24,14 +24,15 @@ foreach inst [$block getInsts] {
 # Tree on M5
 # The platform's clock wire figure (51 ohm/um) is far above M5's, where the
 # tree is routed, and would oversize the tree.
-# No non-default rule on the root nets. With the builder's double spacing
-# they extracted about a fifth less capacitance than every estimate assumes,
-# which the tuning on the first global route (flow/route.tcl) cannot see
-# (runs/recover-1.rst).
+# The root nets keep the builder's non-default rule (double spacing). Without
+# it the base's trunk moved by subtree from global route to routing, and its
+# routed register skew before the ECO's tuning was 74.6 ps against 53.0 ps
+# with it, both with the tuning on the first global route (flow/route.tcl);
+# routing takes about twice the time and memory (runs/recover-1.rst, A4 and A5).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets \
   {*}$::env(CTS_EXTRA_ARGS)
 
 # Clock port behind a net, through buffers and inverters only
