@@ -13,9 +13,10 @@ FLOW_MAKE = env -u OUT_DIR -u RTL_FILES $(MAKE) -f flow/flow.mk THREADS=$(THREAD
 
 .PHONY: signoff signoff-build signoff-build-base signoff-build-drop signoff-check
 
+# The manifests name the make command, RELEASE=1 included
 signoff:
 	$(MAKE) signoff-build
-	-$(MAKE) handoff HANDOFF_TARGET=signoff
+	-$(MAKE) handoff HANDOFF_TARGET="signoff$(if $(filter 1,$(RELEASE)), RELEASE=1)"
 	$(MAKE) signoff-check
 
 # Both revisions to GDS, side by side. Their detailed routes take turns

@@ -16,7 +16,7 @@ HANDOFF_THREADS ?= 2
 HANDOFF_TARGET ?= handoff
 
 HANDOFF_MAKE = $(MAKE) -f flow/handoff.mk HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_TARGET=$(HANDOFF_TARGET)
+  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_TARGET="$(HANDOFF_TARGET)"
 VIEW_RUN = THREADS=$(HANDOFF_THREADS) setarch -R openroad -no_init -no_splash -exit flow/views.tcl
 VIEW_INPUTS = $(HANDOFF_FROM)/%/6_final.odb $(HANDOFF_FROM)/%/6_final.spef $(HANDOFF_DIR)/%/jamesonite_func_model.sdc \
   flow/views.tcl flow/setup.tcl
