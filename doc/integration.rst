@@ -11,7 +11,7 @@ are specified in the Jamesonite-GKR interface document, and the design itself in
 Jamesonite-GKR specification. These notes cover what the chip team needs to place,
 connect, supply and time the block.
 
-Measured figures are from run ``release-1.1``, the release run of both revisions, unless
+Measured figures are from run ``release-1.2``, the release run of both revisions, unless
 a table names another run, and every table names its run (see Status).
 
 Instantiation
@@ -188,17 +188,17 @@ power of its own. The IR and power figures below rest on that model and are esti
    :header-rows: 1
 
    * - figure
-     - base, ``release-1.1``
-     - drop, ``release-1.1``
+     - base, ``release-1.2``
+     - drop, ``release-1.2``
    * - VDD drop (at most 3%)
-     - 1.19% (7.52 mV), at (101.47, 209.25) um
-     - 1.28% (8.05 mV), at (191.70, 85.05) um
+     - 1.19% (7.48 mV), at (101.41, 209.25) um
+     - 1.26% (7.93 mV), at (191.70, 85.05) um
    * - VSS drop (at most 3%)
-     - 0.97% (6.09 mV), at (108.05, 8.64) um
-     - 1.27% (7.98 mV), at (108.73, 12.42) um
+     - 0.95% (5.97 mV), at (108.08, 16.20) um
+     - 1.17% (7.37 mV), at (107.73, 12.42) um
    * - power of the block
-     - 88.9 mW
-     - 91.2 mW
+     - 88.2 mW
+     - 90.4 mW
 
 Clocks and resets
 -----------------
@@ -289,34 +289,35 @@ within one core cycle (938 ps in functional mode, 3 ns in shift mode), with no h
 The clock reaches the registers of the block at these mean times after the clock port,
 as sign-off reports them (functional mode, extracted parasitics). The port registers are
 the flops behind the ports, and sign-off allows them 5% of the period (46.9 ps) from the
-mean: the farthest was 17.5 ps away in both revisions, at the worst corner.
+mean: the farthest was 17.0 ps away on the base and 17.4 ps on the drop, at the worst
+corner.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
 
    * - clock, corner
-     - base, ``release-1.1``
-     - drop, ``release-1.1``
+     - base, ``release-1.2``
+     - drop, ``release-1.2``
    * - ``clk``, SS
-     - 461.6 ps
-     - 473.6 ps
+     - 460.1 ps
+     - 471.9 ps
    * - ``clk``, TT
-     - 338.9 ps
-     - 349.6 ps
+     - 338.0 ps
+     - 348.2 ps
    * - ``clk``, FF
-     - 268.6 ps
-     - 278.6 ps
+     - 268.1 ps
+     - 277.5 ps
    * - ``ring_clk``, SS
-     - 102.5 ps
-     - 103.2 ps
+     - 101.9 ps
+     - 102.4 ps
    * - ``ring_clk``, TT
-     - 75.7 ps
-     - 76.2 ps
+     - 75.4 ps
+     - 75.6 ps
    * - ``ring_clk``, FF
-     - 60.5 ps
-     - 60.9 ps
+     - 60.2 ps
+     - 60.4 ps
 
-The drop's ``clk`` latency is about 12 ps longer than the base's at SS (10 ps at FF). A
+The drop's ``clk`` latency is about 12 ps longer than the base's at SS (9 ps at FF). A
 chip clock tree balanced to one revision's latency must allow for the other's, or be
 rebalanced for it. Each rebuild of the layout moves these figures by a few ps, so the
 chip must take them from the views that it integrates.
@@ -343,8 +344,8 @@ own order and lengths:
 
    * - chains
      - clock
-     - flops each, base (``release-1.1``)
-     - flops each, drop (``release-1.1``)
+     - flops each, base (``release-1.2``)
+     - flops each, drop (``release-1.2``)
    * - 0 to 6
      - ``clk``
      - 1,231 or 1,232
@@ -454,8 +455,8 @@ another folder.
 Checks on the views
 -------------------
 
-The views of both revisions were built and checked by the release run ``release-1.1``
-(``make signoff RELEASE=1`` at commit c4910e4), in its hand-off step and its own steps.
+The views of both revisions were built and checked by the release run ``release-1.2``
+(``make signoff RELEASE=1`` at commit 6eeeb1e), in its hand-off step and its own steps.
 Every check passed:
 
 .. list-table::
@@ -483,28 +484,32 @@ These were not checked:
 * The abstract obstructs every layer over the whole L, so it shows nothing of the SRAM
   placement.
 * The timing check samples 26 of the 514 ports.
-* Views from earlier runs (``closure-2`` to ``closure-4``) describe other layouts and are
+* Views from earlier runs (``closure-2`` to ``release-1.1``) describe other layouts and are
   superseded.
 
 Status
 ------
 
-Release 1.1 (run ``release-1.1``, ``make signoff RELEASE=1`` in the working checkout at
-commit c4910e4, then ``make signoff-check RELEASE=1`` on the same databases after the
-record was renewed): both revisions are SIGNOFF PASS under ``signoff run --release``, with ``lock`` judged. The base has setup +6.9 ps at SS, hold +8.0 ps at FF, port
-registers 17.5 ps from the mean, clock-pin slew 29.5 ps at TT and IR drop 1.19%; the drop
-has setup +17.8 ps, hold +5.7 ps, port registers 17.5 ps from the mean, clock-pin slew
-26.6 ps and IR drop 1.28%. Every one of the project's own scripts passes on both, the
-clock-tree design targets included. Both revisions' hand-off views were built and checked
-by that run: LEF against DEF, Liberty ports, Liberty timing at SS, TT and FF, and the two
-revisions' abstracts compared, all passing. Each manifest names commit c4910e4. The
-outline, pins, SRAMs and power grid of the drop equal the base's, so the floorplan and
-the power connection of the tile do not depend on which revision is placed.
+Release 1.2 (run ``release-1.2``, ``make signoff RELEASE=1`` in the working checkout at
+commit 6eeeb1e): both revisions are SIGNOFF PASS under ``signoff run --release``, with
+``lock`` judged and the goals on cell area and power met. The base has setup +7.9 ps at
+SS, hold +5.4 ps at FF, port registers 17.0 ps from the mean, clock-pin slew 26.3 ps at
+TT and IR drop 1.19%; the drop has setup +7.2 ps, hold +5.7 ps, port registers 17.4 ps
+from the mean, clock-pin slew 26.0 ps and IR drop 1.26%. Every one of the project's own
+scripts passes on both, the clock-tree design targets included. Both revisions' hand-off
+views were built and checked by that run: LEF against DEF, Liberty ports, Liberty timing
+at SS, TT and FF, and the two revisions' abstracts compared, all passing. Each manifest
+names commit 6eeeb1e and the command ``make signoff RELEASE=1``. The outline, pins,
+SRAMs and power grid of the drop equal the base's, so the floorplan and the power
+connection of the tile do not depend on which revision is placed.
 
-The netlists and placements of both revisions repeat in any folder, and so do the clock
-tree and global route (run record ``synth-folders``). The drop's final database also
-repeated in a second folder; the base's was not rebuilt past global route elsewhere. The
-chip should integrate the release's views, whose checksums the manifests give.
+Release 1.2 has release 1.1's placement, clock tree cells, pins and ports, with about
+8,700 (base) and 9,500 (drop) fewer hold buffers. Its timing views differ from release
+1.1's by a few ps, so the chip takes them from release 1.2's views. The final databases
+of both revisions repeated in two build folders of the working checkout (``make
+signoff`` and the release run), and the base's, up to its ECO, in a clone at a path of
+another length (run record ``release-1.2``). The chip should integrate the release's
+views, whose checksums the manifests give.
 
-Release 1.0 (run ``release-1.0``) signed off the base only, and its views, like those of
-``closure-2`` to ``closure-4``, are superseded.
+Release 1.1 (run ``release-1.1``, commit c4910e4), release 1.0 (run ``release-1.0``) and
+the views of ``closure-2`` to ``closure-4`` are superseded.

@@ -691,7 +691,7 @@ The tree is built in six steps, four at the clock-tree stage (``flow/cts.tcl`` a
    keep the builder's non-default rule (double spacing). In run ``recover-1``, with
    step 5, the base's routed register skew before the ECO's tuning was 53.0 ps with the
    rule and 74.6 ps without it (attempts A5 and A4), at twice the detailed-route time
-   and memory.
+   and memory (23 to 26 min and 26 GB a revision in ``release-1.2``).
 2. The SRAM clock pins are taken off the builder's macro tree, and each SRAM gets a
    ``BUFx12`` of its own on the net that feeds the nearest register leaf.
 3. Registers that the builder hangs directly on a branch net, beside other tree cells,
@@ -726,10 +726,11 @@ chains are stitched along the leaves at the same point (section Modes and scan).
    With resistance-aware layer assignment at global route the scatter at global route
    fell from 9.9 to 3.4 ps (run ``grt-layers``). In ``closure-3`` the routed register
    skew was 50.3 ps (base) and 50.9 ps (drop) before this step, and both final trees meet
-   the three targets. In ``recover-1`` it was 74.6 ps (base) and 58.6 ps (drop) before
-   this step and 49.4 and 48.6 ps after it. The base misses the 60 ps target before the
-   tuning because its trunk moves by subtree from global route to routing, by 9.8 ps
-   (one standard deviation per register), and that move is not yet explained.
+   the three targets. In ``release-1.2`` it was 53.0 ps (base) and 57.8 ps (drop) before
+   this step and 50.0 and 49.7 ps after it, with 1 and 59 clock leaf swaps. Without the
+   root nets' rule (``recover-1``, A4) the base's was 74.6 ps, because its trunk moved
+   by subtree from global route to routing, by 9.8 ps (one standard deviation per
+   register).
 
 Core reset
 ~~~~~~~~~~
@@ -1252,6 +1253,16 @@ assignment at global route:
      - 10.1 to 1.1 ps (-9.0)
      - see the run record
      - see the run record
+   * - ``release-1.2``, base
+     - 25.8 to 23.5 ps (-2.3)
+     - 10.1 to 2.8 ps (-7.3)
+     - 7.9 to 7.92 ps (0.0)
+     - 5.4 to 5.38 ps (0.0); shift 5.8 to 5.38 ps (-0.4)
+   * - ``release-1.2``, drop
+     - 25.1 to 10.0 ps (-15.1)
+     - 10.0 to -6.3 ps (-16.3)
+     - 7.2 to 7.18 ps (0.0)
+     - 5.6 to 5.73 ps (+0.1); shift 6.2 to 5.73 ps (-0.5)
 
 ``closure-3a`` routed the same databases as ``closure-3`` and adds no sample of the
 first two columns. Its drop read setup 1.0 ps in the flow and -0.03 ps at sign-off
@@ -1316,6 +1327,13 @@ of hold slack before any margin. At 10 ps it added 185 (base) and 43 (drop). Rou
 then lost 14.0 and 9.0 ps of hold, and the ECO made that up with clock tuning and
 threshold swaps, plus three hold buffers and a second round on the base. The ECO
 runs its second round whenever a new route leaves its view under its margins.
+
+The release run ``release-1.2`` keeps the tree's root-net rule (section Clock tree).
+Routing lost 7.3 ps (base) and 16.3 ps (drop) of hold against global route's 10 ps. The
+ECO made that up on the base with six threshold swaps, and on the drop with 73 swaps,
+a slew buffer and a hold buffer, a new route of every net, and a second round of six
+swaps. Sign-off read both revisions within 0.5 ps of the flow's view after the ECO, and
+the margins stand.
 
 Revisions
 ---------

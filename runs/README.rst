@@ -362,7 +362,7 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 57,862
      - 8,767.9
-   * - `release-1.2 <release-1.2.rst>`_, step 1
+   * - `release-1.2 <release-1.2.rst>`_, first step 1 (A4)
      - base, 3 lanes
      - ``make signoff`` at ef67c32 in the working checkout (SIGNOFF PASS, lock judged); the same databases as recover-1 (A4)
      - +28.1
@@ -372,7 +372,7 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 55,211
      - 8,321.5
-   * - `release-1.2 <release-1.2.rst>`_, step 1
+   * - `release-1.2 <release-1.2.rst>`_, first step 1 (A4)
      - drop, 3 lanes
      - the same run (SIGNOFF PASS, lock judged)
      - +14.2
@@ -382,6 +382,26 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 57,862
      - 8,767.9
+   * - `release-1.2 <release-1.2.rst>`_
+     - base, 3 lanes
+     - ``make signoff`` at 1ed1d97 (step 1), then make signoff RELEASE=1 at 6eeeb1e in the working checkout: routed, ECO, fill, GDS, sign-off under the release bars (SIGNOFF PASS), the same figures in both
+     - +7.9
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 55,182
+     - 8,318.1
+   * - `release-1.2 <release-1.2.rst>`_
+     - drop, 3 lanes
+     - the same two runs (SIGNOFF PASS)
+     - +7.2
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 58,005
+     - 8,788.5
 
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
@@ -410,11 +430,11 @@ failed the base's RTL proof, whose cause is in `rtl-proof <rtl-proof.rst>`_;
 and `margins-1 <margins-1.rst>`_ tried the derived margins at global route.
 `closure-4 <closure-4.rst>`_ was the first run with the new layer builder, the
 sorted synthesis and the derived margins: both revisions SIGNOFF PASS from
-``make signoff`` in the working checkout. `release-1.1 <release-1.1.rst>`_ is
-the run of record: the release run of both revisions under ``--release``,
+``make signoff`` in the working checkout. `release-1.1 <release-1.1.rst>`_ was
+the run of record before: the release run of both revisions under ``--release``,
 with the flow that repeats in any folder through global route.
 `hold-cause <hold-cause.rst>`_ found where release-1.1's hold buffers were and
 why its routed tree was skewed, and `recover-1 <recover-1.rst>`_ took most of
-the buffers back and tried five ways at the routed skew; its attempt A4 is the
-flow at the head of main. `release-1.2 <release-1.2.rst>`_ holds its
-``make signoff`` in the working checkout, the first step of release 1.2.
+the buffers back and tried five ways at the routed skew. `release-1.2
+<release-1.2.rst>`_ is the run of record: the release run of both revisions
+with recover-1's flow and its attempt A5, the root nets' rule kept.

@@ -196,9 +196,11 @@ Correcting M2 and M3 moved release-1.1's global-route skew by 0.4 ps.
 With the flow that was committed (A4) the base misses the routed target
 (74.6 ps) and the drop meets it (58.6 ps). The ECO's tuning takes both below
 50 ps with 19 and 42 threshold swaps and no cell. A5, run on the base after
-that, meets it (53.0 ps). Until the flow takes A5's tree and both revisions
-are built with it, the item stays open in ``signoff/pending`` under
-``clock_tree:routed_skew_before_tuning``.
+that, meets it (53.0 ps). The flow took A5's tree at commit 1ed1d97, and
+release 1.2 built both revisions with it: 53.0 ps (base) and 57.8 ps (drop)
+before the ECO's tuning (run record ``release-1.2``). The row
+``clock_tree:routed_skew_before_tuning`` that stood in ``signoff/pending``
+until then was removed.
 
 Slack lost from global route to routing
 ---------------------------------------
@@ -273,8 +275,9 @@ With the rule kept, the tuned tree stays tuned through routing: the routed
 skew meets the 60 ps target and routing loses 7.3 ps of hold instead of 14.0.
 The rule costs routing time and memory, as in release-1.1. A5 was not taken
 through the ECO's repair and not signed off, and the drop was not built with
-it. Taking A5's tree into the flow means building both revisions again
-before the release run.
+it here. The flow then took it, and release 1.2 built both revisions with it
+and signed them off (run record ``release-1.2``): the base's ECO repeated
+this one exactly.
 
 Sign-off
 --------
