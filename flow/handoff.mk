@@ -81,7 +81,7 @@ $(HANDOFF_DIR)/%/manifest.rst: $(addprefix $(HANDOFF_DIR)/%/,$(HANDOFF_FILES)) s
 
 # Pin list of the documents, from the hand-off DEF of the base, with the
 # drop's pins required to be identical. PIN_RUN names the run of the views.
-PIN_RUN ?= release-1.1
+PIN_RUN ?= release-1.2
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/base/jamesonite.def --same $(HANDOFF_DIR)/drop/jamesonite.def \
