@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
+    "rtl/metal_revision.sv",
     "rtl/skid_buffer.sv",
     "rtl/challenge_receiver.sv",
     "rtl/proof_sender.sv",

@@ -5,6 +5,7 @@
     "build/drop/src/rtl/synchronizer.sv",
     "build/drop/src/rtl/reset_synchronizer.sv",
     "build/drop/src/rtl/clock_gate.sv",
+    "build/drop/src/rtl/metal_revision.sv",
     "build/drop/src/rtl/skid_buffer.sv",
     "build/drop/src/rtl/challenge_receiver.sv",
     "build/drop/src/rtl/proof_sender.sv",

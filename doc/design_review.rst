@@ -248,3 +248,83 @@ three lanes unless the row says otherwise.
        in reset). ``reset_crossing`` run (resets alone and together, in each cycle of a
        crossing transfer).
      - passes in ``core_reset`` and ``reset_crossing``
+
+Spares, the metal revision and the first metal-only change
+----------------------------------------------------------
+
+The plan of release 1.3 (spare cells and a metal revision in the base layers, and a
+first functional change in metal alone on both revisions) was reviewed in the same way
+before work began. Its serious findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 24 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - R1
+     - On an ECO revision the bench's ``stale`` run reads STATUS 0x102 where it expects
+       0x2. ``clear_status`` writes 0x0e, so bit 8 is never cleared, and the reset and
+       error runs' exact STATUS checks fail too.
+     - serious
+     - The ECO's bench is a patched copy of the bench. Its ``clear_status`` also clears
+       bit 8, and each exact STATUS expectation takes bit 8 from the drop definition.
+       ``tb/`` stays equal to the locked copy.
+     - The whole patched bench on both ECO revisions, and directed runs of the new bit.
+     - open
+   * - R2
+     - The drop's make rule applies every ``eco/*.patch`` to the drop's copy. An ECO
+       patch there would go into the drop's base layers, the drop's ECO revision would
+       have nothing left to change, and the drop's bench would still pass.
+     - serious
+     - ECO 1's patches live in ``eco/eco1/``, with copies of their own for base + ECO 1
+       and drop + ECO 1.
+     - The base and drop benches require CAPABILITY bits 11:8 to read 0, the ECO
+       benches 1.
+     - open
+   * - R3
+     - The flow's router on the routed database has already failed to route only the
+       changed nets: with ``ECO_REROUTE=changed`` it ripped up every net, stalled at 164
+       violations on untouched clock nets and ran 64 minutes, which breaks the 1% reroute
+       target.
+     - serious
+     - The DEF method: held nets made special, only the changed nets routed, their
+       wiring spliced back, the database read back from the patched DEF, and the GDS
+       streamed with LEFs found from that folder.
+     - The ECO report counts the rerouted nets, sign-off's ``frozen`` (base layers)
+       passes, and a layer-by-layer GDS comparison lists the changed masks.
+     - open
+   * - R4
+     - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and the scan
+       reorder reconnects SI on every scan flop. Without ``dont_touch``, the closure
+       ECO's hold swaps would retype a spare flop on a scan link.
+     - serious
+     - Only spare gates and tie cells are ``dont_touch``. Spare flops stay free in every
+       database, each repair step holds them by name while the resizer runs, the closure
+       ECO's swaps skip spares by name, and the metal ECO clears ``dont_touch`` before it
+       reconnects a spare.
+     - The tree and chain reports count the spare flops as sinks and chain members, and
+       the cell-kind report shows no spare swapped or resized.
+     - open
+   * - R5
+     - Goals of release 1.2's figures plus the spares' own area and leakage fail at
+       once. Spare flops on the tree add clock power, tree cells and hold cells that
+       neither allowance covers, so the base layers would fail the goals under
+       ``--release``.
+     - serious
+     - A stated budget: the spares cost at most 2% of cell area and 0.5 mW over
+       release 1.2 (base 8,484.4 um2 and 88.7 mW, drop 8,964.2 um2 and 90.9 mW).
+     - Sign-off's ``goals`` in the record and release runs, and the record's breakdown
+       of the spares' cost.
+     - open
+
+Lesser points were taken into the plan as they stood. STATUS.dropped is defined by
+drop mode, and a beat that raises a protocol error sets only the error. The clearing
+write that meets a setting drop is tested with a single stale beat swept across the
+write's offsets. The metal revision's tie cells need a kept wrapper and an own netlist
+check that is seen to fail on a folded constant. Mutants cannot be steered to the
+change, so directed runs and line coverage stand for them.

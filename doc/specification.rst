@@ -1355,6 +1355,78 @@ order and outline with the base's final database. The drop is placed in the froz
 outline (run ``drop-1``), and its floorplan equals the base's in outline, pins, SRAM
 placement and power grid (``compare_revisions``).
 
+Spares and the metal revision
+-----------------------------
+
+Both revisions carry spare cells in their base layers, so that a fix found after the
+base layers are taped out can be made by changing metal alone. After global placement,
+``flow/spares.tcl`` puts a spare group at each point of a 28 um square grid that lies on
+the rows, and then adds groups where a row point is still more than 20 um from every
+group. A point of a 28 um square is at most 19.8 um from its centre. The grid gives 22
+groups, and 25 more go beside the SRAMs and into the 3 um channels between them, 47 in
+all. Every point of the rows then lies within 20.0 um of a group. The pattern depends
+on the rows alone, so the base and the drop get the same groups.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - why
+   * - 2
+     - ``NAND2x1``
+     - the general gate; x1 drives a 40 um wire to the next group within a few tens of ps
+   * - 2
+     - ``NOR2x1``
+     - the other polarity of the same
+   * - 2
+     - ``INVx2``
+     - polarity, and a small buffer
+   * - 1 each
+     - ``AOI22x1``, ``OAI22x1``
+     - and-or logic in one stage; with one pair tied, AOI21 and OAI21, which build a
+       sticky bit with a clear
+   * - 1
+     - ``XNOR2x1``
+     - compares and parity
+   * - 1
+     - ``AO22x1``
+     - a two-input mux with an inverter, or one more term ORed into a register's next
+       state
+   * - 1
+     - ``BUFx2``
+     - a long wire
+   * - 1
+     - ``HB2xp67``
+     - hold delay on a new short path
+   * - 1
+     - ``SDFHx1`` (LVT)
+     - a new register, a scan flop like every other
+   * - 1 each
+     - ``TIEHIx1``, ``TIELOx1``
+     - the group's own ties: every input is on its tie-low net, and the tie-high is free
+       for a metal change
+
+The gates and ties are RVT. A metal change cannot change a threshold later, and RVT
+leaks several times less than LVT, while a gate still has a core cycle for its wire.
+The flop is LVT, as every flop of the design, so that its clock-to-output and setup
+match its neighbours'. Gates and ties are ``dont_touch``, with their outputs left open.
+The flop is not: the tree builder stops on a ``dont_touch`` sink (ODB-0370), and the
+scan reorder reconnects every SI. The flops are sinks of the ``clk`` tree, on leaves
+that no clock gate stops, and are stitched into the same eight chains. Their D inputs
+are tied low, so scan shift passes through them. Each repair step holds them
+``dont_touch`` by name while the resizer runs, and the closure ECO's threshold swaps
+skip every cell whose name starts with ``spare_``.
+
+CAPABILITY bits 11:8 hold the metal revision, 0 in the base layers of either
+revision. Synthesis folds a constant into the read mux before it maps tie cells, and a
+metal change could then not reach the field. ``rtl/metal_revision.sv`` therefore
+instantiates one kit tie cell for each bit when it is synthesized, and gives the
+constant in simulation. The flow keeps the four cells ``dont_touch`` and places a free
+tie-high (``spare_revision_tiehi``) at their centre. ``scripts/metal_revision.py``
+shows on every final netlist that each of the four bits comes from a tie cell of its
+own.
+
 RTL freeze
 ----------
 
@@ -1369,3 +1441,8 @@ builder's outputs to random cycles in which the builder never runs, so the check
 failed on one netlist and passed on another (run ``rtl-proof``). The builder now
 registers only the varying bits and adds the constant ones after its registers. Its
 outputs are unchanged after the first job, and the drop's patch applies as before.
+
+The metal revision field is the second. Its reason is a finding of the review of
+release 1.3's plan: a metal-only change cannot set a field whose constant synthesis
+has folded. The field reads 0, so the bench passes unchanged, and the drop's patch
+took one more line of context.

@@ -23,6 +23,10 @@ export DIE_SIZE ?= 210.60
 
 # Placement
 export PLACE_DENSITY ?= 0.62
+# Spare groups: a square grid of this pitch, and more groups until every
+# row point lies within the reach of one (flow/spares.tcl)
+export SPARE_PITCH ?= 28
+export SPARE_REACH ?= 20
 export SDC_FILE ?= constraints/func.sdc
 
 # Clock tree

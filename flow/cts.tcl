@@ -134,6 +134,7 @@ report_tns
 report_worst_slack -min
 
 # Setup, then hold with margin at both corners
+hold_spare_flops 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
@@ -150,6 +151,7 @@ report_wns
 report_tns
 report_worst_slack -min
 
+hold_spare_flops 0
 write_db $out/4_1_cts.odb
 
 # Reports at each corner, functional mode as sign-off reads it

@@ -10,6 +10,7 @@ if {![info exists ::env(ECO_INPUT)]} {
 }
 set input $out/$::env(ECO_INPUT)
 read_db $input.odb
+hold_spare_flops 1
 set block [ord::get_db_block]
 set clock_tree_built 1
 set started [clock seconds]
@@ -180,6 +181,9 @@ if {$final eq ""} {
           continue
         }
         dict set tried $name 1
+        if {[string match spare_* $name]} {
+          continue
+        }
         set master [[$inst cell] name]
         if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
           continue
@@ -236,6 +240,9 @@ if {$final eq ""} {
           continue
         }
         dict set tried $name 1
+        if {[string match spare_* $name]} {
+          continue
+        }
         set master [[$inst cell] name]
         if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
           continue

@@ -65,9 +65,9 @@ $(OUT_DIR)/2_4_pdn.odb: $(OUT_DIR)/2_3_pins.odb flow/pdn.tcl $(TCL_COMMON)
 $(OUT_DIR)/3_1_global.odb: $(OUT_DIR)/2_4_pdn.odb flow/global_place.tcl $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/global_place.tcl > $(LOG_DIR)/3_1_global.log 2>&1 || (tail -20 $(LOG_DIR)/3_1_global.log; exit 1)
 
-$(OUT_DIR)/3_2_scan.odb: $(OUT_DIR)/3_1_global.odb flow/scan.tcl flow/scan_enable.tcl $(TCL_COMMON)
+$(OUT_DIR)/3_2_scan.odb: $(OUT_DIR)/3_1_global.odb flow/scan.tcl flow/spares.tcl flow/scan_enable.tcl flow/config.mk $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/scan.tcl > $(LOG_DIR)/3_2_scan.log 2>&1 || (tail -20 $(LOG_DIR)/3_2_scan.log; exit 1)
-	grep '^scan:' $(LOG_DIR)/3_2_scan.log
+	grep -E "^(scan|spares):" $(LOG_DIR)/3_2_scan.log
 
 $(OUT_DIR)/3_3_place.odb: $(OUT_DIR)/3_2_scan.odb flow/place.tcl flow/report_cells.tcl $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_place.log; exit 1)

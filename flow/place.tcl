@@ -3,6 +3,7 @@
 source flow/setup.tcl
 read_db $::env(OUT_DIR)/3_2_scan.odb
 load_timing
+hold_spare_flops 1
 set out $::env(OUT_DIR)
 estimate_parasitics -placement
 
@@ -25,6 +26,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
 
+hold_spare_flops 0
 write_db $out/3_3_place.odb
 write_def $out/3_3_place.def
 

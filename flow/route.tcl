@@ -42,6 +42,7 @@ if {$::env(ROUTE_STEP) eq "tune"} {
 if {$::env(ROUTE_STEP) eq "global"} {
   read_db $out/5_1_tune.odb
   load_timing
+  hold_spare_flops 1
 
   # Global route
   # global_route stops on overflow, so a congested design never reaches the
@@ -98,6 +99,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_antennas
 
   write_guides $out/route.guide
+  hold_spare_flops 0
   write_db $out/5_1_grt.odb
   set file [open $out/5_1_grt_wns.txt w]
   puts $file [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]

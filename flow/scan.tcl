@@ -8,6 +8,7 @@ set db [ord::get_db]
 set core_chains 7
 set ring_chain 7
 set strip_height 5.4
+source flow/spares.tcl
 
 # Clock port behind a clock pin, through clock gates and buffers
 proc clock_source {iterm} {

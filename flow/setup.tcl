@@ -31,6 +31,17 @@ foreach corner $corners {
 set sram_master fakeram_256x128
 set tap_master TAPCELL_ASAP7_75t_L
 
+# Spare flops stay free in every database, since the tree builder stops on a
+# dont_touch sink (ODB-0370) and the scan reorder reconnects their SI. Each
+# stage holds them while the resizer runs and frees them before writing.
+proc hold_spare_flops {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g*_flop [$inst getName]]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}
+
 proc load_timing {} {
   global clock_tree_built platform
   if {![info exists clock_tree_built]} {

@@ -3,6 +3,7 @@ package jamesonite_pkg;
   // Configuration
   parameter int MUL_LANES = 3;
   parameter int REVISION = 0;
+  parameter int METAL_REVISION = 0;
 
   localparam logic [30:0] P = 31'h7fffffff;
 

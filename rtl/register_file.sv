@@ -33,7 +33,14 @@ module register_file #(
 
   localparam logic [3:0] LANES_FIELD = LANES[3:0];
   localparam logic [3:0] REVISION_FIELD = REVISION[3:0];
-  localparam logic [31:0] CAPABILITY = {16'h4A47, 8'd0, REVISION_FIELD, LANES_FIELD};
+  logic [3:0]  metal_field;
+  logic [31:0] capability;
+
+  metal_revision #(.VALUE(METAL_REVISION[3:0])) u_metal_revision (
+    .value(metal_field)
+  );
+
+  assign capability = {16'h4A47, 4'd0, metal_field, REVISION_FIELD, LANES_FIELD};
 
   // Ring side into the core domain
   logic req_seen;
@@ -212,7 +219,7 @@ module register_file #(
 
   always_comb begin
     case (command_addr)
-      REG_CAPABILITY: read_value = CAPABILITY;
+      REG_CAPABILITY: read_value = capability;
       REG_STATUS: read_value = {24'd0, status_code, status_start_ignored, status_error, status_done, busy};
       REG_SEGMENT: read_value = {8'd0, epoch, segment};
       REG_CYCLES: read_value = cycles;
