@@ -12,6 +12,7 @@ RESTORED_MTIMES := $(shell $(PYTHON) scripts/restore_mtimes.py)
 
 include flow/flow.mk
 include eco/drop.mk
+include eco/eco1.mk
 include signoff.mk
 include flow/handoff.mk
 
@@ -29,6 +30,7 @@ model-test:
 # Bench on the RTL
 bench:
 	signoff run signoff/jamesonite.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	$(PYTHON) scripts/capability_field.py $(SIGNOFF_OUT)/function/bench/*workload*.log 0 --revision 0
 
 # The bench again at every accepted lane count, on copies of the RTL
 bench-lanes:
@@ -49,6 +51,7 @@ mutants:
 ci-function:
 	signoff run signoff/jamesonite.toml --only lock,design,bench,coverage,mutants,placement,goals \
 	  -D flow=build/ci -D stage=3_3_place -D layout_goals=signoff/placed.goals.toml --out $(SIGNOFF_OUT)/function
+	$(PYTHON) scripts/capability_field.py $(SIGNOFF_OUT)/function/bench/*workload*.log 0 --revision 0
 
 # Four-state reset check (Icarus)
 reset-xcheck:
@@ -66,6 +69,7 @@ early:
 ci:
 	$(MAKE) model-test
 	$(MAKE) drop-bench
+	$(MAKE) eco1-bench
 	$(MAKE) reset-xcheck
 	$(MAKE) fold-latency
 	$(MAKE) ci-flow OUT_DIR=build/ci/base

@@ -310,6 +310,20 @@ engine needs it.
 powers are ready. Tuples of the running segment may be sent only after the ring
 response to the START write, which the engine returns only after it has left idle.
 
+After ECO 1 the engine records these drops in STATUS.dropped (bit 8). The bit is set in
+every core cycle in which the engine accepts a tuple or challenge beat and drops it: with
+no segment running (the beats that follow an abort included), a tuple of another segment
+number or epoch, and a challenge beat before the segment's ECHO. A beat that raises a
+protocol error sets only STATUS.error and the code, and a segment whose beats are all
+used leaves the bit clear. For example, a 257th tuple of a set sets the error, and the
+tuple sent right behind it sets dropped.
+
+When a segment aborts, the challenge beat at the head of the link's buffer is removed
+without setting the bit. It is the beat that raised the error, or after a tuple error
+normally GAMMA, which the engine holds through ingest. So a challenge beat that arrived
+early, and had not yet been checked when a tuple error ended the segment, is dropped
+without being recorded.
+
 Protocol errors
 ---------------
 
@@ -377,7 +391,8 @@ Registers are 32 bits wide. Unlisted addresses read as zero and ignore writes.
    * - 0x00
      - CAPABILITY
      - RO
-     - 3:0 ``MUL_LANES``, 7:4 revision (0 base, 1 drop), 31:16 0x4A47
+     - 3:0 ``MUL_LANES``, 7:4 revision (0 base, 1 drop), 11:8 metal revision (0 in the
+       base layers of either revision, 1 after ECO 1), 31:16 0x4A47
    * - 0x01
      - START
      - WO
@@ -386,8 +401,9 @@ Registers are 32 bits wide. Unlisted addresses read as zero and ignore writes.
    * - 0x02
      - STATUS
      - RO, W1C
-     - 0 busy, 1 done, 2 error, 3 start_ignored, 7:4 error code. Bits 1 to 3 are sticky
-       and cleared by writing 1; clearing bit 2 also clears the code.
+     - 0 busy, 1 done, 2 error, 3 start_ignored, 7:4 error code, 8 dropped (ECO 1 only,
+       0 in the base layers). Bits 1 to 3 and 8 are sticky and cleared by writing 1;
+       clearing bit 2 also clears the code.
    * - 0x03
      - SEGMENT
      - RO
@@ -411,6 +427,8 @@ Where requests meet
 
 * A ring write to STATUS in the cycle in which the sequencer sets a sticky bit: the
   bit is set (the event is not lost).
+* A ring write of 1 to STATUS.dropped in the cycle in which a beat is dropped (after
+  ECO 1): the bit is set. The write clears only drops of earlier cycles.
 * A ring read of CYCLES, STATUS or TUPLES while the sequencer updates them: the read
   returns the whole 32-bit value of one core cycle, before or after the update.
 * A START write while a segment runs: ignored, STATUS.start_ignored is set.

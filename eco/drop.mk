@@ -41,8 +41,7 @@ drop-source:
 drop-bench: drop-source
 	signoff run signoff/jamesonite_drop.toml --only design,bench -j $(THREADS) --out $(DROP_DIR)/so_bench
 	@grep -h '^FIGURE' $(DROP_DIR)/so_bench/bench/*workload*.log
-	@grep -q 'lanes, drop revision' $(DROP_DIR)/so_bench/bench/*workload*.log || \
-	  { echo "drop bench: the workload run did not report the drop revision"; exit 1; }
+	python3 scripts/capability_field.py $(DROP_DIR)/so_bench/bench/*workload*.log 0 --revision 1
 
 # The drop bench at every accepted lane count, each in its own copy
 bench-drop-lanes: drop-source

@@ -65,12 +65,14 @@ class Link:
 
     It answers at the points of the message order. `overrides` maps the index
     of an answer beat (0 is ECHO) to a (kind, value) pair that replaces it. A
-    value of None is drawn from the stand-in as usual.
+    value of None is drawn from the stand-in as usual. `prefix` beats are queued
+    ahead of the ECHO, as stale beats that the engine must drop.
     """
 
-    def __init__(self, start, overrides=None):
+    def __init__(self, start, overrides=None, prefix=()):
         self.transcript = tr.Transcript(start)
         self.overrides = overrides or {}
+        self.prefix = list(prefix)
         self.queue = deque()
         self.proof = []
         self.taken = []
@@ -99,6 +101,7 @@ class Link:
         kind = tr.proof_kind(beat)
 
         if kind == tr.START:
+            self.queue.extend(self.prefix)
             self.answer(tr.ECHO, tr.ALPHA, tr.GAMMA)
         elif kind == tr.LAYER:
             self.layer_beats += 1
@@ -120,8 +123,11 @@ class Link:
 
 
 class Engine:
-    def __init__(self, revision=0):
+    def __init__(self, revision=0, metal_revision=0):
         self.revision = revision
+        self.metal_revision = metal_revision
+        self.dropped = False
+        self.tuples_left = 0
         self.a = [[field.ZERO] * WORDS for _ in range(TREES)]
         self.b = [[field.ZERO] * WORDS for _ in range(TREES)]
         self.eq = [[field.ZERO] * WORDS for _ in range(2)]
@@ -154,12 +160,34 @@ class Engine:
                     and tr.challenge_segment_bit(beat) == (self.start & 1)
                     and tr.beat_value(beat) == (self.start & 0xFFFFFF)):
                 return
+            self.drop()
+
+    # STATUS
+
+    def drop(self):
+        """A beat accepted and dropped. STATUS.dropped exists from metal revision 1 on."""
+        if self.metal_revision >= 1:
+            self.dropped = True
+
+    def idle(self, beats):
+        """Tuples or challenge beats that arrive while no segment runs."""
+        if len(beats) > 0:
+            self.drop()
+
+    def status(self):
+        """STATUS once the segment has ended: done, or error and code, and dropped."""
+        if self.error is None:
+            value = 1 << 1
+        else:
+            value = (1 << 2) | (self.error << 4)
+        return value | (int(self.dropped) << 8)
 
     # Segment
 
     def run(self, start, tuples, link=None):
         self.start = start & 0xFFFFFF
         self.link = link if link is not None else Link(start)
+        self.tuples_left = len(tuples)
         try:
             self.send(tr.START, self.start)
             self.take_echo()
@@ -173,6 +201,10 @@ class Engine:
         except Abort as error:
             self.error = error.code
             self.send(tr.ABORT, tr.abort_value(self.start, error.code))
+
+            # The beat that raised the error is not dropped, but every one behind it is
+            if self.tuples_left > 0 or len(self.link.queue) > 0:
+                self.drop()
         return self.link.proof
 
     def ingest(self, tuples):
@@ -180,8 +212,10 @@ class Engine:
         segment = tr.segment_of(self.start)
         epoch = tr.epoch_of(self.start)
         for index, word in enumerate(tuples):
+            self.tuples_left = len(tuples) - index - 1
             fields = tuple_fields(word)
             if fields["segment"] != segment or fields["epoch"] != epoch:
+                self.drop()
                 continue
 
             # Error checks
@@ -313,9 +347,9 @@ def extrapolate(low, high):
     return (low, at2, field.add(at2, step))
 
 
-def prove_segment(start, tuples, revision=0, overrides=None):
+def prove_segment(start, tuples, revision=0, overrides=None, metal_revision=0, prefix=()):
     """Run one segment. Returns the engine, the proof beats and the challenge beats taken."""
-    engine = Engine(revision)
-    link = Link(start, overrides)
+    engine = Engine(revision, metal_revision)
+    link = Link(start, overrides, prefix)
     proof = engine.run(start, tuples, link)
     return engine, proof, list(link.taken)

@@ -398,6 +398,74 @@ def test_edges_case():
         verifier.verify(start, tuples, proof, 1, challenges)
 
 
+# STATUS.dropped, metal revision 1
+
+def test_dropped_only_from_metal_revision_1(segments):
+    start, tuples, proof, _, _ = segments[1, 0]
+    stale = [word ^ (1 << 104) for word in tuples[:3]]
+    for metal_revision, dropped in ((0, False), (1, True)):
+        engine, again, _ = gkr.prove_segment(start, tuples[:500] + stale + tuples[500:], 0,
+                                             metal_revision=metal_revision)
+        assert again == proof
+        assert engine.dropped is dropped
+        assert engine.status() == 0x2 | (dropped << 8)
+
+
+def test_dropped_clear_when_every_beat_is_used(segments):
+    start, tuples, proof, _, _ = segments[2, 1]
+    engine, again, _ = gkr.prove_segment(start, tuples, 1, metal_revision=1)
+    assert again == proof
+    assert not engine.dropped
+    assert engine.status() == 0x2
+
+
+def test_dropped_by_beats_ahead_of_echo(segments):
+    start, tuples, proof, _, _ = segments[3, 0]
+    echo = tr.challenge_beat(tr.ECHO, start & 1, start & 0xFFFFFF)
+    for beat in (echo ^ (1 << 124), echo ^ (1 << 16), tr.challenge_beat(tr.ALPHA, start & 1, 5)):
+        engine, again, _ = gkr.prove_segment(start, tuples, 0, metal_revision=1, prefix=[beat])
+        assert again == proof
+        assert engine.dropped
+
+
+def test_dropped_with_no_segment_running():
+    engine = gkr.Engine(0, 1)
+    engine.idle([])
+    assert not engine.dropped
+    engine.idle([0])
+    assert engine.dropped
+    engine = gkr.Engine(0, 0)
+    engine.idle([0])
+    assert not engine.dropped
+
+
+def test_dropped_after_an_abort():
+    # The beat that raises the error is not dropped, the beats behind it are
+    start, tuples, overrides = vectors.lambda_zero()
+    engine, _, _ = gkr.prove_segment(start, tuples, 0, overrides, metal_revision=1)
+    assert engine.error == tr.ERROR_LAMBDA_ZERO and not engine.dropped
+    assert engine.status() == 0x24
+
+    start, tuples, overrides = vectors.lambda_early()
+    engine, _, _ = gkr.prove_segment(start, tuples, 0, overrides, metal_revision=1)
+    assert engine.error == tr.ERROR_KIND and engine.dropped
+    assert engine.status() == 0x114
+
+    start, tuples, _ = vectors.set_overflow()
+    engine, _, _ = gkr.prove_segment(start, tuples, 1, metal_revision=1)
+    assert engine.status() == 0x134
+    position = vectors.SET_OVERFLOW_POSITION
+    engine, _, _ = gkr.prove_segment(start, tuples[:position + 1], 1, metal_revision=1)
+    assert engine.error == tr.ERROR_SET_FULL and not engine.dropped
+
+    # A challenge error ahead of ingest leaves every tuple to be dropped
+    gamma_error = {2: (tr.GAMMA, (P, 0, 0, 0))}
+    engine, _, _ = gkr.prove_segment(start, tuples, 0, gamma_error, metal_revision=1)
+    assert engine.error == tr.ERROR_NON_CANONICAL and engine.dropped
+    engine, _, _ = gkr.prove_segment(start, [], 0, gamma_error, metal_revision=1)
+    assert engine.error == tr.ERROR_NON_CANONICAL and not engine.dropped
+
+
 # Vectors on disk
 
 def compare_case(folder, case):
