@@ -304,9 +304,10 @@ before work began. Its serious findings follow.
        ECO's hold swaps would retype a spare flop on a scan link.
      - serious
      - Only spare gates and tie cells are ``dont_touch``. Spare flops stay free in every
-       database, each repair step holds them by name while the resizer runs, the closure
-       ECO's swaps skip spares by name, and the metal ECO clears ``dont_touch`` before it
-       reconnects a spare.
+       database. After each repair step a spare flop that the resizer retyped is put
+       back by name (held ``dont_touch`` during repair, they stopped hold repair with
+       RSZ-3009). The closure ECO's swaps skip spares by name, and the metal ECO clears
+       ``dont_touch`` before it reconnects a spare.
      - The tree and chain reports count the spare flops as sinks and chain members, and
        the cell-kind report shows no spare swapped or resized.
      - open

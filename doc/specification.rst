@@ -1414,9 +1414,11 @@ match its neighbours'. Gates and ties are ``dont_touch``, with their outputs lef
 The flop is not: the tree builder stops on a ``dont_touch`` sink (ODB-0370), and the
 scan reorder reconnects every SI. The flops are sinks of the ``clk`` tree, on leaves
 that no clock gate stops, and are stitched into the same eight chains. Their D inputs
-are tied low, so scan shift passes through them. Each repair step holds them
-``dont_touch`` by name while the resizer runs, and the closure ECO's threshold swaps
-skip every cell whose name starts with ``spare_``.
+are tied low, so scan shift passes through them. Held ``dont_touch`` while the resizer
+ran, they stopped hold repair, which cannot buffer a scan link into a ``dont_touch``
+flop (RSZ-3009). So after each repair step any spare flop that the resizer retyped is
+put back to ``SDFHx1_ASAP7_75t_L`` by name, and the closure ECO's threshold swaps skip
+every cell whose name starts with ``spare_``.
 
 CAPABILITY bits 11:8 hold the metal revision, 0 in the base layers of either
 revision. Synthesis folds a constant into the read mux before it maps tie cells, and a

@@ -134,11 +134,11 @@ report_tns
 report_worst_slack -min
 
 # Setup, then hold with margin at both corners
-hold_spare_flops 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+restore_spare_flops
 detailed_placement
 # No optimize_mirroring here: after the tree's repair it met ties that it
 # broke by object address, and flipped other cells in another folder or run
@@ -151,7 +151,6 @@ report_wns
 report_tns
 report_worst_slack -min
 
-hold_spare_flops 0
 write_db $out/4_1_cts.odb
 
 # Reports at each corner, functional mode as sign-off reads it

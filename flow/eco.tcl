@@ -10,7 +10,6 @@ if {![info exists ::env(ECO_INPUT)]} {
 }
 set input $out/$::env(ECO_INPUT)
 read_db $input.odb
-hold_spare_flops 1
 set block [ord::get_db_block]
 set clock_tree_built 1
 set started [clock seconds]
@@ -318,6 +317,7 @@ if {$final eq "" && $::env(ECO_BUFFERS)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   eco_log [format "hold repair: %d buffers, hold WNS %.1f ps" [rsz::hold_buffer_count] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  restore_spare_flops
 
   # repair_timing -hold leaves a few endpoints (RSZ-0064): each gets a slow
   # buffer of its own, where setup can afford about 20 ps

@@ -11,7 +11,6 @@ global_connect
 check_placement -verbose
 
 # Final database before extraction, which drops the router's patches
-hold_spare_flops 0
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

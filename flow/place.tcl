@@ -3,13 +3,13 @@
 source flow/setup.tcl
 read_db $::env(OUT_DIR)/3_2_scan.odb
 load_timing
-hold_spare_flops 1
 set out $::env(OUT_DIR)
 estimate_parasitics -placement
 
 # Port buffers and design rules
 buffer_ports -inputs -outputs
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+restore_spare_flops
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -18,6 +18,7 @@ report_wns
 
 # Setup
 repair_timing -setup -repair_tns 100
+restore_spare_flops
 global_connect
 detailed_placement
 optimize_mirroring
@@ -26,7 +27,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
 
-hold_spare_flops 0
 write_db $out/3_3_place.odb
 write_def $out/3_3_place.def
 

@@ -42,7 +42,6 @@ if {$::env(ROUTE_STEP) eq "tune"} {
 if {$::env(ROUTE_STEP) eq "global"} {
   read_db $out/5_1_tune.odb
   load_timing
-  hold_spare_flops 1
 
   # Global route
   # global_route stops on overflow, so a congested design never reaches the
@@ -71,6 +70,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -setup_margin $::env(GRT_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20
+  restore_spare_flops
   global_route -start_incremental -resistance_aware
   detailed_placement
   global_route -end_incremental -resistance_aware -congestion_report_file $out/5_1_congestion_timing.rpt
@@ -83,9 +83,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -min
   repair_timing -setup -repair_tns 100 -setup_margin $::env(GRT_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20
+  restore_spare_flops
 
   # Hold buffers and moved cells can leave weak drivers on long wires
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  restore_spare_flops
   global_route -start_incremental -resistance_aware
   detailed_placement
   global_route -end_incremental -resistance_aware -congestion_report_file $out/5_1_congestion_final.rpt
@@ -99,7 +101,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_antennas
 
   write_guides $out/route.guide
-  hold_spare_flops 0
   write_db $out/5_1_grt.odb
   set file [open $out/5_1_grt_wns.txt w]
   puts $file [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -31,15 +31,22 @@ foreach corner $corners {
 set sram_master fakeram_256x128
 set tap_master TAPCELL_ASAP7_75t_L
 
-# Spare flops stay free in every database, since the tree builder stops on a
-# dont_touch sink (ODB-0370) and the scan reorder reconnects their SI. Each
-# stage holds them while the resizer runs and frees them before writing.
-proc hold_spare_flops {hold} {
+# Spare flops stay free in every database: the tree builder stops on a
+# dont_touch sink (ODB-0370), the scan reorder reconnects their SI, and the
+# resizer cannot buffer a scan link into a dont_touch flop (RSZ-3009). After
+# each repair step, a spare flop that the resizer retyped is put back.
+set spare_flop_master SDFHx1_ASAP7_75t_L
+
+proc restore_spare_flops {} {
+  set master [[ord::get_db] findMaster $::spare_flop_master]
+  set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_g*_flop [$inst getName]]} {
-      $inst setDoNotTouch $hold
+    if {[string match spare_g*_flop [$inst getName]] && [$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr count
     }
   }
+  puts "spares: $count spare flops put back to $::spare_flop_master"
 }
 
 proc load_timing {} {

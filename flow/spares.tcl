@@ -8,13 +8,14 @@
 # cells are dont_touch, with every input on the group's own tie-low net and
 # every output open. The flop is left free, since the tree builder stops on a
 # dont_touch sink (ODB-0370) and flow/scan_order.tcl reconnects its SI; the
-# repair steps hold it by name instead (hold_spare_flops in flow/setup.tcl).
+# repair steps put it back by name instead (restore_spare_flops in
+# flow/setup.tcl).
 
 set spare_pitch $::env(SPARE_PITCH)
 set spare_reach $::env(SPARE_REACH)
 set spare_sample 2.0
 
-set spare_kinds {
+set spare_kinds [subst {
   nand2a NAND2x1_ASAP7_75t_R
   nand2b NAND2x1_ASAP7_75t_R
   nor2a NOR2x1_ASAP7_75t_R
@@ -27,10 +28,10 @@ set spare_kinds {
   ao22 AO22x1_ASAP7_75t_R
   buf BUFx2_ASAP7_75t_R
   delay HB2xp67_ASAP7_75t_R
-  flop SDFHx1_ASAP7_75t_L
+  flop $spare_flop_master
   tiehi TIEHIx1_ASAP7_75t_R
   tielo TIELOx1_ASAP7_75t_R
-}
+}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
