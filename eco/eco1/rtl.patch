@@ -16,14 +16,19 @@ patch, which changes the line above it.
    output logic         full,
    output logic         cand_valid,
    output logic [3:0]   cand_write_sram,
-@@ -91,6 +92,7 @@
-   assign candidate_free = !spare_valid;
+@@ -92,6 +93,12 @@
    assign head_ready = drop || halted || !running || candidate_free;
    assign accept = head_valid && !drop && !halted && running && candidate_free;
-+  assign tuple_dropped = head_valid && (drop || halted || !running);
  
++  // Popped and not taken, for STATUS.dropped
++  logic discard;
++
++  assign discard = drop || halted || !running;
++  assign tuple_dropped = head_valid && discard;
++
    always_ff @(posedge clk) begin
      if (!logic_rst_n || restart) begin
+       halted <= 1'b0;
 --- a/rtl/challenge_receiver.sv
 +++ b/rtl/challenge_receiver.sv
 @@ -9,6 +9,7 @@
@@ -53,7 +58,7 @@ patch, which changes the line above it.
    input  logic         beat_valid,
    output logic         beat_ready,
    input  logic [2:0]   beat_kind,
-@@ -647,6 +649,13 @@
+@@ -647,6 +649,23 @@
    assign tuple_restart = accept;
    assign busy = state != IDLE;
  
@@ -61,8 +66,18 @@ patch, which changes the line above it.
 +  // The flush in the first cycle of ABORT is not counted. The head beat is then the one
 +  // that raised the error, or after a tuple error mostly one that the segment has already
 +  // taken (GAMMA during ingest). source_own is low in that cycle only.
-+  assign challenge_dropped = (beat_flushed && !(state == ABORT && !source_own)) ||
-+                             (state == TAKE_ECHO && beat_valid && !echo_match);
++  // A beat taken while the engine waits for ECHO is dropped unless the state
++  // register moves on with it, under the same condition as the register's own.
++  logic aborting;
++  logic abort_flush;
++  logic echo_waiting;
++  logic echo_taken;
++
++  assign aborting = state == ABORT;
++  assign abort_flush = aborting && !source_own;
++  assign echo_waiting = state == TAKE_ECHO && beat_valid;
++  assign echo_taken = rst_n && !error_now && echo_match;
++  assign challenge_dropped = (beat_flushed && !abort_flush) || (echo_waiting && !echo_taken);
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -77,7 +92,25 @@ patch, which changes the line above it.
    output logic [15:0] segment,
    output logic [7:0]  epoch
  );
-@@ -173,6 +174,7 @@
+@@ -111,6 +112,7 @@
+   logic perform_read;
+   logic start_taken;
+   logic start_refused;
++  logic status_selected;
+   logic status_write;
+   logic scratch_write;
+ 
+@@ -121,7 +123,8 @@
+   assign start_epoch = command_wdata[23:16];
+   assign start_taken = start_valid && start_accept;
+   assign start_refused = start_valid && !start_accept;
+-  assign status_write = perform_write && (command_addr == REG_STATUS);
++  assign status_selected = command_addr == REG_STATUS;
++  assign status_write = perform_write && status_selected;
+   assign scratch_write = perform_write && (command_addr == REG_SCRATCH);
+ 
+   // Segment
+@@ -173,6 +176,7 @@
    logic       status_error;
    logic       status_start_ignored;
    logic [3:0] status_code;
@@ -85,7 +118,7 @@ patch, which changes the line above it.
  
    always_ff @(posedge clk) begin
      if (!logic_rst_n) begin
-@@ -180,6 +182,7 @@
+@@ -180,6 +184,7 @@
        status_error <= 1'b0;
        status_start_ignored <= 1'b0;
        status_code <= 4'd0;
@@ -93,7 +126,7 @@ patch, which changes the line above it.
      end else begin
        if (done_event) begin
          status_done <= 1'b1;
-@@ -200,6 +203,12 @@
+@@ -200,6 +205,12 @@
        end else if (status_write && command_wdata[3]) begin
          status_start_ignored <= 1'b0;
        end
@@ -106,7 +139,7 @@ patch, which changes the line above it.
      end
    end
  
-@@ -220,7 +229,7 @@
+@@ -220,7 +231,7 @@
    always_comb begin
      case (command_addr)
        REG_CAPABILITY: read_value = capability;
