@@ -1,4 +1,5 @@
-# Full sign-off of both revisions, rebuilt from the checkout (hours, outside CI)
+# Full sign-off of both revisions and their metal ECO, rebuilt from the checkout
+# (hours, outside CI)
 
 SIGNOFF_OUT ?= build/signoff
 OWN_OUT = $(SIGNOFF_OUT)/own
@@ -16,23 +17,31 @@ FLOW_MAKE = env -u OUT_DIR -u RTL_FILES $(MAKE) -f flow/flow.mk THREADS=$(THREAD
 # The manifests name the make command, RELEASE=1 included
 signoff:
 	$(MAKE) signoff-build
-	-$(MAKE) handoff HANDOFF_TARGET="signoff$(if $(filter 1,$(RELEASE)), RELEASE=1)"
+	-$(MAKE) handoff HANDOFF_REVISIONS="$(LAYOUTS)" HANDOFF_TARGET="signoff$(if $(filter 1,$(RELEASE)), RELEASE=1)"
 	$(MAKE) signoff-check
 
 # Both revisions to GDS, side by side. Their detailed routes take turns
 # (ROUTE_LOCK in flow/flow.mk) with ROUTE_THREADS each.
 SIGNOFF_THREADS ?= 7
+# Four sign-off runs side by side
+SIGNOFF_CHECK_THREADS ?= 4
 SIGNOFF_ROUTE_THREADS ?= 12
 # The flow's gate ahead of detailed routing (ROUTE_SETUP_LIMIT) guards
 # development runs. Here both revisions go on to GDS whatever their slack,
 # so that sign-off reports every miss.
 SIGNOFF_ROUTE_SETUP_LIMIT ?= -1000
 
+LAYOUTS = base drop base_eco1 drop_eco1
+
+# The ECO RTL's netlists are made beside the two flows, and each ECO follows
+# its revision's final database
 signoff-build:
-	rm -rf build/flow/base build/flow/drop $(DROP_SOURCE)
+	rm -rf build/flow/base build/flow/drop build/flow/base_eco1 build/flow/drop_eco1 $(DROP_SOURCE) $(ECO1_DIR)
 	mkdir -p build/flow
 	$(MAKE) drop-source
-	$(MAKE) -j2 signoff-build-base signoff-build-drop
+	$(MAKE) eco1-source
+	$(MAKE) -j4 signoff-build-base signoff-build-drop signoff-synth-base-eco1 signoff-synth-drop-eco1
+	$(MAKE) -j2 signoff-build-base-eco1 signoff-build-drop-eco1
 
 signoff-build-base:
 	$(FLOW_MAKE) gds REV=base OUT_DIR=build/flow/base THREADS=$(SIGNOFF_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) ROUTE_SETUP_LIMIT=$(SIGNOFF_ROUTE_SETUP_LIMIT) \
@@ -44,6 +53,15 @@ signoff-build-drop:
 	  > build/flow/drop.log 2>&1 || (tail -30 build/flow/drop.log; exit 1)
 	tail -20 build/flow/drop.log
 
+# Pattern rules, so not phony: each runs whenever it is asked for, since no
+# file of its name is made
+signoff-synth-%-eco1:
+	$(MAKE) eco1-synth REV=$* > build/flow/$*_eco1_synth.log 2>&1 || (tail -30 build/flow/$*_eco1_synth.log; exit 1)
+
+signoff-build-%-eco1:
+	$(MAKE) eco1-layout REV=$* > build/flow/$*_eco1.log 2>&1 || (tail -30 build/flow/$*_eco1.log; exit 1)
+	tail -20 build/flow/$*_eco1.log
+
 # RELEASE=1 runs sign-off with the release bars (signoff run --release), under
 # which an open item fails and the figures are compared with runs/signoff.csv
 # rather than written to it (signoff refuses --record with --release).
@@ -51,21 +69,26 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release,--record)
 
 # Each step writes its name and exit code, so one failure does not hide the rest.
 # SIGNOFF OPEN exits 0 and passes here. SIGNOFF FAIL or ERROR does not.
+BASE_ECO1_FINAL = build/flow/base_eco1/6_final
+DROP_ECO1_FINAL = build/flow/drop_eco1/6_final
+
 signoff-check:
-	rm -rf $(SIGNOFF_OUT)/jamesonite $(SIGNOFF_OUT)/jamesonite_drop $(OWN_OUT)
+	rm -rf $(SIGNOFF_OUT)/jamesonite $(SIGNOFF_OUT)/jamesonite_drop $(SIGNOFF_OUT)/jamesonite_eco1 \
+	  $(SIGNOFF_OUT)/jamesonite_drop_eco1 $(OWN_OUT)
 	mkdir -p $(OWN_OUT)
 
 # Sign-off tool
-# Both revisions side by side (each run and its result line in one group, so
-# that the two groups run in the background together)
-	{ signoff run signoff/jamesonite.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite \
-	  > $(OWN_OUT)/signoff_base.log 2>&1; echo "signoff_base $$? $$(tail -1 $(OWN_OUT)/signoff_base.log)" >> $(OWN_RESULTS); } & \
-	{ signoff run signoff/jamesonite_drop.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/jamesonite_drop \
-	  > $(OWN_OUT)/signoff_drop.log 2>&1; echo "signoff_drop $$? $$(tail -1 $(OWN_OUT)/signoff_drop.log)" >> $(OWN_RESULTS); } & \
+# The four layouts side by side (each run and its result line in one group, so
+# that the groups run in the background together)
+	for name in jamesonite jamesonite_drop jamesonite_eco1 jamesonite_drop_eco1; do \
+	  { signoff run signoff/$$name.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CHECK_THREADS) --out $(SIGNOFF_OUT)/$$name \
+	    > $(OWN_OUT)/signoff_$$name.log 2>&1; echo "signoff_$$name $$? $$(tail -1 $(OWN_OUT)/signoff_$$name.log)" >> $(OWN_RESULTS); } & \
+	done; \
 	wait
 
 # Worst setup and hold paths of the functional mode, for the run record
 	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/jamesonite $(SIGNOFF_OUT)/jamesonite_drop \
+	  $(SIGNOFF_OUT)/jamesonite_eco1 $(SIGNOFF_OUT)/jamesonite_drop_eco1 \
 	  > $(OWN_OUT)/worst_paths.log 2>&1; echo "worst_paths $$?" >> $(OWN_RESULTS)
 
 # Four-state reset check
@@ -77,6 +100,25 @@ signoff-check:
 	  > $(OWN_OUT)/scan_shift_base.log 2>&1; echo "scan_shift_base $$?" >> $(OWN_RESULTS)
 	$(PYTHON) scripts/scan_shift.py $(DROP_FINAL).odb --out $(OWN_OUT)/scan_drop \
 	  > $(OWN_OUT)/scan_shift_drop.log 2>&1; echo "scan_shift_drop $$?" >> $(OWN_RESULTS)
+	$(PYTHON) scripts/scan_shift.py $(BASE_ECO1_FINAL).odb --report build/flow/base/4_1_scan_chains.rpt \
+	  --out $(OWN_OUT)/scan_base_eco1 > $(OWN_OUT)/scan_shift_base_eco1.log 2>&1; echo "scan_shift_base_eco1 $$?" >> $(OWN_RESULTS)
+	$(PYTHON) scripts/scan_shift.py $(DROP_ECO1_FINAL).odb --report build/flow/drop/4_1_scan_chains.rpt \
+	  --out $(OWN_OUT)/scan_drop_eco1 > $(OWN_OUT)/scan_shift_drop_eco1.log 2>&1; echo "scan_shift_drop_eco1 $$?" >> $(OWN_RESULTS)
+
+# Metal revision field from a tie cell a bit, in each final netlist
+	for layout in base:0 drop:0 base_eco1:1 drop_eco1:1; do \
+	  name=$${layout%:*}; \
+	  $(PYTHON) scripts/metal_revision.py build/flow/$$name/6_final.v --expect $${layout#*:} \
+	    > $(OWN_OUT)/metal_revision_$$name.log 2>&1; echo "metal_revision_$$name $$?" >> $(OWN_RESULTS); \
+	done
+
+# Metal ECO: changed masks, rerouted nets and new paths against the base layers
+	for revision in base drop; do \
+	  $(PYTHON_EXE) scripts/gds_compare.py build/flow/$$revision/6_final.gds build/flow/$${revision}_eco1/6_final.gds \
+	    --same M8 M9 V7 V8 > $(OWN_OUT)/gds_compare_$$revision.log 2>&1; echo "gds_compare_$$revision $$?" >> $(OWN_RESULTS); \
+	  $(PYTHON) scripts/eco_report.py build/flow/$${revision}_eco1 --masks $(OWN_OUT)/gds_compare_$$revision.log \
+	    > $(OWN_OUT)/eco_report_$$revision.log 2>&1; echo "eco_report_$$revision $$?" >> $(OWN_RESULTS); \
+	done
 
 # SLVT share
 	$(PYTHON) scripts/vt_share.py $(BASE_FINAL).odb > $(OWN_OUT)/vt_share_base.log 2>&1; echo "vt_share_base $$?" >> $(OWN_RESULTS)
@@ -97,10 +139,10 @@ signoff-check:
 	  > $(OWN_OUT)/compare_revisions.log 2>&1; echo "compare_revisions $$?" >> $(OWN_RESULTS)
 
 # Hand-off views against the final layout, and the two revisions' abstracts
-	$(MAKE) handoff-check-steps HANDOFF_CHECK_OUT=$(OWN_OUT)/handoff HANDOFF_RESULTS=$(OWN_RESULTS)
+	$(MAKE) handoff-check-steps HANDOFF_REVISIONS="$(LAYOUTS)" HANDOFF_CHECK_OUT=$(OWN_OUT)/handoff HANDOFF_RESULTS=$(OWN_RESULTS)
 
 # Verdict
-	-grep -h -E '^(utilization|clock_tree|vt_share|compare_revisions|scan_shift|reset_xcheck):' $(OWN_OUT)/*.log
+	-grep -h -E '^(utilization|clock_tree|vt_share|compare_revisions|scan_shift|reset_xcheck|metal_revision|gds_compare|eco_report):' $(OWN_OUT)/*.log
 	@echo "step exit verdict"
 	@awk '{ print } $$2 != 0 { bad = 1 } /^signoff_/ && $$4 != "PASS" && $$4 != "OPEN" { bad = 1 } \
-	  END { if (NR != 24) { print "signoff: expected 24 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)
+	  END { if (NR != 48) { print "signoff: expected 48 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)

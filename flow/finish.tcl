@@ -2,17 +2,24 @@
 
 set corners {slow fast}
 source flow/setup.tcl
-read_db $::env(OUT_DIR)/5_3_eco.odb
 set out $::env(OUT_DIR)
 
-# Fill every row gap, then supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# A metal ECO (FINISH_METAL=1) brings its final database, filled and routed,
+# and gets the same netlist, parasitics and reports
+if {[info exists ::env(FINISH_METAL)] && $::env(FINISH_METAL)} {
+  read_db $out/6_final.odb
+} else {
+  read_db $out/5_3_eco.odb
 
-# Final database before extraction, which drops the router's patches
-write_db $out/6_final.odb
-write_def $out/6_final.def
+  # Fill every row gap, then supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Final database before extraction, which drops the router's patches
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+}
 write_verilog $out/6_final.v
 
 # Parasitics, one extraction read into both corners
@@ -52,3 +59,22 @@ report_clock_skew -setup -digits 1 > $out/6_final_skew.rpt
 report_clock_skew -hold -digits 1 >> $out/6_final_skew.rpt
 write_sdc $out/6_final.sdc
 puts [exec cat $out/6_final_timing.rpt]
+
+# A metal ECO's new paths: the worst setup path at SS and hold path at FF
+# through each net that it made, functional mode
+if {[info exists ::env(FINISH_METAL)] && $::env(FINISH_METAL)} {
+  set report [open $out/6_final_eco_paths.rpt w]
+  puts $report [format "%-32s %12s %12s  %s" net setup_ss_ps hold_ff_ps "worst setup endpoint"]
+  foreach net [lsort [get_full_name [get_nets $::env(ECO_NAME)_*]]] {
+    set setup [find_timing_paths -through [get_nets $net] -path_delay max -corner slow]
+    set hold [find_timing_paths -through [get_nets $net] -path_delay min -corner fast]
+    if {[llength $setup] == 0 || [llength $hold] == 0} {
+      puts $report [format "%-32s %12s %12s" $net untimed untimed]
+      continue
+    }
+    puts $report [format "%-32s %12.1f %12.1f  %s" $net [sta::time_sta_ui [get_property [lindex $setup 0] slack]] \
+      [sta::time_sta_ui [get_property [lindex $hold 0] slack]] [get_full_name [get_property [lindex $setup 0] endpoint]]]
+  }
+  close $report
+  puts [exec cat $out/6_final_eco_paths.rpt]
+}

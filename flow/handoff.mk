@@ -92,18 +92,23 @@ pin-table:
 HANDOFF_CHECK_OUT ?= $(HANDOFF_DIR)/checks
 HANDOFF_RESULTS ?= $(HANDOFF_CHECK_OUT)/results.txt
 CORNER_TAGS = slow:ss typical:tt fast:ff
+# Each layout's LEF and floorplan against the one whose base layers it shares
+# or whose floorplan it was built in
+HANDOFF_PAIRS = $(filter $(foreach revision,$(HANDOFF_REVISIONS),%:$(revision)),base:drop base:base_eco1 drop:drop_eco1)
+
+HANDOFF_RESULT_COUNT = $(words $(HANDOFF_REVISIONS) $(HANDOFF_REVISIONS) $(HANDOFF_REVISIONS) $(HANDOFF_REVISIONS) $(HANDOFF_REVISIONS) $(HANDOFF_PAIRS))
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK_OUT)
-	$(MAKE) -f flow/handoff.mk handoff-check-steps HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(MAKE) -f flow/handoff.mk handoff-check-steps HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISIONS="$(HANDOFF_REVISIONS)" \
 	  HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) HANDOFF_RESULTS=$(HANDOFF_RESULTS)
 	@echo "step exit"
-	@awk '{ print } $$2 != 0 { bad = 1 } END { if (NR != 11) { print "handoff: expected 11 results, found " NR; bad = 1 } exit bad }' \
+	@awk '{ print } $$2 != 0 { bad = 1 } END { if (NR != $(HANDOFF_RESULT_COUNT)) { print "handoff: expected $(HANDOFF_RESULT_COUNT) results, found " NR; bad = 1 } exit bad }' \
 	  $(HANDOFF_RESULTS)
 
 handoff-check-steps:
 	mkdir -p $(HANDOFF_CHECK_OUT)
-	for revision in base drop; do \
+	for revision in $(HANDOFF_REVISIONS); do \
 	  views=$(HANDOFF_DIR)/$$revision; \
 	  $(PYTHON) scripts/check_lef.py $$views/jamesonite.lef $$views/jamesonite.def \
 	    > $(HANDOFF_CHECK_OUT)/check_lef_$$revision.log 2>&1; \
@@ -112,7 +117,7 @@ handoff-check-steps:
 	    $$views/jamesonite_ff.lib --physical $$views/jamesonite_physical.v > $(HANDOFF_CHECK_OUT)/check_liberty_ports_$$revision.log 2>&1; \
 	  echo "check_liberty_ports_$$revision $$?" >> $(HANDOFF_RESULTS); \
 	done
-	for revision in base drop; do \
+	for revision in $(HANDOFF_REVISIONS); do \
 	  views=$(HANDOFF_DIR)/$$revision; \
 	  for corner in $(CORNER_TAGS); do \
 	    tag=$${corner#*:}; \
@@ -124,7 +129,10 @@ handoff-check-steps:
 	  done; \
 	  wait; \
 	done
-	openroad -no_init -no_splash -exit -python scripts/compare_revisions.py $(HANDOFF_DIR)/base/jamesonite.odb \
-	  $(HANDOFF_DIR)/drop/jamesonite.odb --lef $(HANDOFF_DIR)/base/jamesonite.lef $(HANDOFF_DIR)/drop/jamesonite.lef \
-	  > $(HANDOFF_CHECK_OUT)/compare_revisions_lef.log 2>&1; echo "compare_revisions_lef $$?" >> $(HANDOFF_RESULTS)
+	for pair in $(HANDOFF_PAIRS); do \
+	  first=$${pair%:*}; second=$${pair#*:}; \
+	  openroad -no_init -no_splash -exit -python scripts/compare_revisions.py $(HANDOFF_DIR)/$$first/jamesonite.odb \
+	    $(HANDOFF_DIR)/$$second/jamesonite.odb --lef $(HANDOFF_DIR)/$$first/jamesonite.lef $(HANDOFF_DIR)/$$second/jamesonite.lef \
+	    > $(HANDOFF_CHECK_OUT)/compare_revisions_lef_$$second.log 2>&1; echo "compare_revisions_lef_$$second $$?" >> $(HANDOFF_RESULTS); \
+	done
 	-grep -h -E '^(check_lef|check_liberty_ports|check_liberty_timing|compare_revisions):' $(HANDOFF_CHECK_OUT)/*.log

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Summary of a metal-only ECO's layout folder (build/flow/REV_eco1): the spares
+connected, the nets whose connections changed, the nets rerouted and why, the
+masks that differ from the base layers, and the slack of the new paths.
+Fails when a report is missing or unread, when a net outside the lists was
+rerouted, when the rerouted nets exceed 1% of the signal nets, when a mask
+that must stay (M8, M9 and their vias) differs, or when a new path misses
+the sign-off margins (setup 3 ps, hold 5 ps)."""
+
+import argparse
+import os
+import re
+import sys
+
+SETUP_MARGIN_PS = 3.0
+HOLD_MARGIN_PS = 5.0
+REROUTE_SHARE = 0.01
+
+
+def fail(message):
+    print(f"eco_report: FAIL: {message}")
+    sys.exit(1)
+
+
+def read(path):
+    try:
+        with open(path) as file:
+            return file.read()
+    except OSError as error:
+        fail(str(error))
+
+
+def net_list(path):
+    return [line.split()[0] for line in read(path).splitlines() if line.strip() and not line.startswith("#")]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="the ECO's layout folder")
+    parser.add_argument("--masks", required=True, help="log of scripts/gds_compare.py, base layers against the ECO")
+    arguments = parser.parse_args()
+    folder = arguments.folder
+
+    # Spares and their connections
+    rows = [line.split() for line in read(os.path.join(folder, "eco_map.rpt")).splitlines()[1:] if line.strip()]
+    spares = sorted({row[1] for row in rows if row[0] not in ("move", "retie")})
+    if not spares:
+        fail("eco_map.rpt lists no spare")
+    print(f"eco_report: {len(spares)} spares connected, {len(rows)} pin connections changed")
+
+    # Nets: changed connections, rerouted, and the reasons for the others
+    changed = net_list(os.path.join(folder, "eco_nets.txt"))
+    rerouted = net_list(os.path.join(folder, "reroute_nets.txt"))
+    reasons = {}
+    reasons_path = os.path.join(folder, "reroute_reasons.txt")
+    for line in read(reasons_path).splitlines():
+        if line.strip():
+            name, reason = line.split(" ", 1)
+            reasons[name] = reason
+    extra = [net for net in rerouted if net not in changed]
+    unexplained = [net for net in extra if net not in reasons]
+    if unexplained:
+        fail(f"rerouted without a reason: {' '.join(unexplained)}")
+
+    compare = read(os.path.join(folder, "6_final_compare.rpt"))
+    summary = re.search(r"compare: (\d+) / (\d+) nets, (\d+) with other connections, (\d+) with other wiring, "
+                        r"(\d+) removed, (\d+) added", compare)
+    if not summary:
+        fail("6_final_compare.rpt has no summary line")
+    total, _, connections, wiring, removed, added = (int(value) for value in summary.groups())
+    wired = set(re.findall(r"^compare: wiring\s+(\S+)", compare, re.M))
+    outside = sorted(wired - set(rerouted))
+    if outside:
+        fail(f"wiring differs on nets outside the reroute list: {' '.join(outside[:10])}")
+    share = wiring / total
+    print(f"eco_report: {len(changed)} nets with new connections, {wiring} nets with new wiring of {total} "
+          f"({100 * share:.3f}%, {added} new), {len(extra)} of them held nets rerouted for the router's checker")
+    for net in extra:
+        print(f"eco_report:   {net}: {reasons[net]}")
+    if removed:
+        fail(f"{removed} nets of the base layers are gone")
+    if share > REROUTE_SHARE:
+        fail(f"{wiring} rerouted nets are more than {100 * REROUTE_SHARE:.0f}% of the {total} nets")
+
+    # Masks
+    masks = read(arguments.masks)
+    if "gds_compare: PASS" not in masks:
+        fail(f"the mask comparison did not pass ({arguments.masks})")
+    differing = re.search(r"gds_compare: (\d+) of (\d+) layers differ: (.*)", masks)
+    if differing:
+        print(f"eco_report: masks that differ from the base layers: {differing.group(3)}")
+    elif "gds_compare: no layer differs" in masks:
+        print("eco_report: no mask differs from the base layers")
+    else:
+        fail("the mask comparison gives no layer summary")
+
+    # New paths
+    paths = read(os.path.join(folder, "6_final_eco_paths.rpt")).splitlines()
+    worst_setup = worst_hold = None
+    misses = []
+    for line in paths[1:]:
+        words = line.split()
+        if len(words) < 3:
+            continue
+        if words[1] == "untimed":
+            continue
+        setup, hold = float(words[1]), float(words[2])
+        worst_setup = setup if worst_setup is None else min(worst_setup, setup)
+        worst_hold = hold if worst_hold is None else min(worst_hold, hold)
+        if setup < SETUP_MARGIN_PS or hold < HOLD_MARGIN_PS:
+            misses.append(f"{words[0]} (setup {setup:.1f}, hold {hold:.1f} ps)")
+    if worst_setup is None:
+        fail("6_final_eco_paths.rpt has no timed net")
+    print(f"eco_report: new paths, worst setup {worst_setup:.1f} ps at SS, worst hold {worst_hold:.1f} ps at FF")
+    if misses:
+        fail("new paths under the margins: " + ", ".join(misses))
+
+    started = os.path.join(folder, "eco_started")
+    finished = os.path.join(folder, "6_final.gds")
+    if os.path.exists(started) and os.path.exists(finished):
+        seconds = os.path.getmtime(finished) - int(read(started).strip())
+        print(f"eco_report: stage time {seconds / 60:.1f} min, ECO RTL synthesis not counted")
+    print("eco_report: PASS")
+
+
+if __name__ == "__main__":
+    main()
