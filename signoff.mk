@@ -70,6 +70,9 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release,--record)
 # Each step writes its name and exit code, so one failure does not hide the rest.
 # SIGNOFF OPEN exits 0 and passes here. SIGNOFF FAIL or ERROR does not.
 BASE_ECO1_FINAL = build/flow/base_eco1/6_final
+# Masks that a metal ECO leaves as the base layers have them: every layer up
+# to the first cut, and the frozen power grid's M8, M9 and their vias
+FROZEN_MASKS = well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY M8 M9 V7 V8
 DROP_ECO1_FINAL = build/flow/drop_eco1/6_final
 
 signoff-check:
@@ -112,10 +115,16 @@ signoff-check:
 	    > $(OWN_OUT)/metal_revision_$$name.log 2>&1; echo "metal_revision_$$name $$?" >> $(OWN_RESULTS); \
 	done
 
+# Spares as their own kind: count, area, and none swapped or resized
+	for name in $(LAYOUTS); do \
+	  $(OPENROAD_PYTHON) scripts/cell_kinds.py --expect-spares build/flow/$$name/6_final.odb \
+	    > $(OWN_OUT)/cell_kinds_$$name.log 2>&1; echo "cell_kinds_$$name $$?" >> $(OWN_RESULTS); \
+	done
+
 # Metal ECO: changed masks, rerouted nets and new paths against the base layers
 	for revision in base drop; do \
 	  $(PYTHON_EXE) scripts/gds_compare.py build/flow/$$revision/6_final.gds build/flow/$${revision}_eco1/6_final.gds \
-	    --same M8 M9 V7 V8 > $(OWN_OUT)/gds_compare_$$revision.log 2>&1; echo "gds_compare_$$revision $$?" >> $(OWN_RESULTS); \
+	    --same $(FROZEN_MASKS) > $(OWN_OUT)/gds_compare_$$revision.log 2>&1; echo "gds_compare_$$revision $$?" >> $(OWN_RESULTS); \
 	  $(PYTHON) scripts/eco_report.py build/flow/$${revision}_eco1 --masks $(OWN_OUT)/gds_compare_$$revision.log \
 	    > $(OWN_OUT)/eco_report_$$revision.log 2>&1; echo "eco_report_$$revision $$?" >> $(OWN_RESULTS); \
 	done
@@ -145,4 +154,4 @@ signoff-check:
 	-grep -h -E '^(utilization|clock_tree|vt_share|compare_revisions|scan_shift|reset_xcheck|metal_revision|gds_compare|eco_report):' $(OWN_OUT)/*.log
 	@echo "step exit verdict"
 	@awk '{ print } $$2 != 0 { bad = 1 } /^signoff_/ && $$4 != "PASS" && $$4 != "OPEN" { bad = 1 } \
-	  END { if (NR != 48) { print "signoff: expected 48 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)
+	  END { if (NR != 52) { print "signoff: expected 52 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)
