@@ -405,6 +405,34 @@ What changes with the revision:
   transcript and the verifier must use the multi-table format with the drop,
 * CAPABILITY bits 7:4, which software reads to tell the two apart.
 
+Metal revisions
+---------------
+
+Both revisions carry spare cells in their base layers: 47 groups of 15 cells, on a
+28 um grid with more groups beside the SRAMs, so that any point of the rows is within
+20 um of a group. A fix found after the base layers are taped out is made in metal,
+and wafers held before metal take it. ECO 1 is the first such revision, on each
+revision (``jamesonite_eco1`` and ``jamesonite_drop_eco1``, view folders
+``build/handoff/base_eco1`` and ``build/handoff/drop_eco1``). It adds STATUS bit 8
+(``dropped``) and reads 1 in CAPABILITY bits 11:8, the metal revision, which is 0 in
+the base layers. Software tells the layouts apart by bits 7:4 and 11:8.
+
+The tile takes an ECO revision as it takes the other revision. Against the base layers
+of the same revision:
+
+* the outline, pins, pin order, SRAM placement and power grid are unchanged
+  (``frozen`` at sign-off, and ``compare_revisions`` on the views), and so the LEF
+  abstract is the same;
+* every cell is where it was, with the same master, and the M8 and M9 grid and every
+  layer below the first cut are the same (``scripts/gds_compare.py`` at sign-off).
+  The masks that differ are listed in the release record;
+* the clock tree is unchanged, so the clock latency and port timing move only by the
+  rerouted nets' coupling. The timing views of the ECO revision replace the base
+  layers' and must be used with its netlist;
+* the scan chains keep their lengths and order, with the spare flop of the ECO still
+  in its chain, so the base layers' test patterns shift through unchanged. Capture
+  patterns change where the ECO's logic changed.
+
 Hand-off views
 --------------
 

@@ -1429,6 +1429,57 @@ tie-high (``spare_revision_tiehi``) at their centre. ``scripts/metal_revision.py
 shows on every final netlist that each of the four bits comes from a tie cell of its
 own.
 
+ECO 1, in metal
+---------------
+
+ECO 1 is the first metal revision of both revisions. It adds STATUS bit 8
+(``dropped``), which the ring master reads to learn that the engine took and dropped
+tuple or challenge beats in drop mode, and it sets CAPABILITY's metal revision to 1
+(the interface document gives the bit's rules). Its layouts are
+``jamesonite_eco1`` and ``jamesonite_drop_eco1``, built from the final databases of
+``jamesonite`` and ``jamesonite_drop`` with no cell added, removed, moved or resized.
+
+The RTL of the change is a patch (``eco/eco1/rtl.patch``), and the spare gates that
+build it are written by hand as a small netlist for each revision
+(``eco/eco1/*.map``). Its inputs are register pins and nets of the released layout
+that have the function of a named wire of the ECO RTL. The ECO RTL names those wires
+for this reason, and it defines the ECHO case by the state register's own condition
+for leaving TAKE_ECHO (the state's next value, bits 0 and 4), because the released
+netlist has no net for the 124-bit ECHO compare on its own. In every reachable state
+that is the same as ``!echo_match``, since no error can arise while the engine waits
+for ECHO. The maps differ in one place: the base's layout has a net for the tuple
+discard condition, and the drop's has ``accept`` and the skid buffer's ``main_free``
+instead.
+
+.. list-table:: ECO 1 in spare cells
+   :header-rows: 1
+
+   * - part
+     - spare cells
+   * - a tuple popped and not taken
+     - 1 NAND2 (base), or 1 NOR2, 1 inverter and 1 NAND2 (drop)
+   * - a challenge beat flushed outside the first cycle of ABORT
+     - 1 NOR2, 1 inverter, 1 NAND2
+   * - a beat taken in TAKE_ECHO that does not start the segment
+     - 4 NAND2, 2 NOR2, 1 inverter
+   * - any drop, the sticky bit and its clear
+     - 1 AOI22, 1 NAND2, 2 NOR2, 1 AO22, the group's scan flop
+   * - STATUS read of bit 8
+     - 5 NAND2, 3 NOR2, 1 inverter, 1 AO22
+   * - CAPABILITY bits 11:8 = 1
+     - bit 8's loads move to ``spare_revision_tiehi``
+
+The spare flop keeps its clock, its place in its chain and its SI. Its D input takes
+the bit's next value and its QN, the scan link to the next flop, also feeds the new
+gates. Only the nets whose connections change are routed, by the method of
+``eco/README.rst``, and the masks that differ from the base layers are listed at
+sign-off (M8, M9 and their vias may not differ).
+
+The ECO's sign-off configurations hold the ECO RTL's netlist as ``files.synth``, so that
+``equiv`` proves the patched layout against it and ``rtl`` against the patched RTL, and
+their ``[frozen]`` tables start from the same revision's final database and keep the
+base layers, the clock tree, ports, pins, pin order and outline.
+
 RTL freeze
 ----------
 

@@ -6,10 +6,13 @@ export ECO_BASE_ODB ?= $(OUT_DIR)/6_final.odb
 ECO_BASE_DEF ?= $(basename $(ECO_BASE_ODB)).def
 ECO_LOG_DIR = $(ECO_DIR)/logs
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-# The router leaves corner spacing to special wiring unchecked, so the held
-# nets that its checker finds against a rerouted net are rerouted too, in up
-# to this many rounds
-METAL_ROUNDS ?= 4
+# The router leaves corner spacing to special wiring unchecked, so where its
+# checker finds a rerouted net too close to a held one, the next round routes
+# again with a blockage there. Where a blockage then stops a net from reaching
+# its pin, the round after gives the blockage back and reroutes the held net
+# instead. Rerouting every such held net from the start left the router with 5
+# violations that it could not clear. At most this many rounds:
+METAL_ROUNDS ?= 6
 
 .PHONY: metal-route metal-gds
 
@@ -25,14 +28,23 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_patched.def $(ECO_NETS) $(ECO_BASE_ODB) flo
 	  > $(ECO_DIR)/6_patched_compare.rpt || (tail -20 $(ECO_DIR)/6_patched_compare.rpt; exit 1)
 	tail -2 $(ECO_DIR)/6_patched_compare.rpt
 	cp $(ECO_NETS) $(ECO_DIR)/reroute_nets.txt
-	: > $(ECO_DIR)/reroute_reasons.txt
+	echo "# Routing blockages of the metal route's rounds, from the router's checker" > $(ECO_DIR)/reroute_blockages.txt
+	echo "# Held nets rerouted by the metal route's rounds, with their reasons" > $(ECO_DIR)/reroute_reasons.txt
 	set -e; round=1; while :; do \
-	  echo "metal: round $$round, $$(wc -l < $(ECO_DIR)/reroute_nets.txt) nets to route"; \
+	  echo "metal: round $$round"; \
 	  python3 scripts/def_splice.py hold $(ECO_DIR)/6_patched.def $(ECO_DIR)/reroute_nets.txt --lef $(TECH_LEF) \
-	    -o $(ECO_DIR)/6_held.def; \
-	  $(ROUTE_RUN) METAL_STEP=route $(OPENROAD_RUN) flow/metal_route.tcl > $(ECO_LOG_DIR)/6_metal_route_$$round.log 2>&1 \
-	    || { tail -20 $(ECO_LOG_DIR)/6_metal_route_$$round.log; exit 1; }; \
-	  grep -E '^metal:|DRT-0267' $(ECO_LOG_DIR)/6_metal_route_$$round.log | tail -4; \
+	    --blockages $(ECO_DIR)/reroute_blockages.txt -o $(ECO_DIR)/6_held.def; \
+	  status=0; $(ROUTE_RUN) METAL_STEP=route $(OPENROAD_RUN) flow/metal_route.tcl > $(ECO_LOG_DIR)/6_metal_route_$$round.log 2>&1 \
+	    || status=$$?; \
+	  grep -E '^metal:|DRT-0267' $(ECO_LOG_DIR)/6_metal_route_$$round.log | tail -3; \
+	  if [ $$status -eq 4 ] && [ $$round -lt $(METAL_ROUNDS) ]; then \
+	    cp $(ECO_DIR)/6_metal_drc.rpt $(ECO_DIR)/6_metal_drc_$$round.rpt; \
+	    python3 scripts/def_splice.py unblock $(ECO_DIR)/6_metal_drc.rpt $(ECO_DIR)/reroute_nets.txt \
+	      --blockages $(ECO_DIR)/reroute_blockages.txt --reasons $(ECO_DIR)/reroute_reasons.txt \
+	      || { echo "metal: router violations after round $$round ($(ECO_DIR)/6_metal_drc.rpt)"; exit 1; }; \
+	    round=$$((round + 1)); continue; \
+	  fi; \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_LOG_DIR)/6_metal_route_$$round.log; exit 1; fi; \
 	  python3 scripts/def_splice.py splice $(ECO_DIR)/6_patched.def $(ECO_DIR)/6_routed.def $(ECO_DIR)/reroute_nets.txt \
 	    -o $(ECO_DIR)/6_final.def; \
 	  python3 scripts/def_splice.py boxes $(ECO_DIR)/6_final.def $(ECO_DIR)/reroute_nets.txt -o $(ECO_DIR)/6_metal_boxes.txt; \
@@ -40,12 +52,11 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_patched.def $(ECO_NETS) $(ECO_BASE_ODB) flo
 	    || { tail -20 $(ECO_LOG_DIR)/6_metal_check_$$round.log; exit 1; }; \
 	  cp $(ECO_DIR)/6_metal_check.rpt $(ECO_DIR)/6_metal_check_$$round.rpt; \
 	  status=0; python3 scripts/def_splice.py widen $(ECO_DIR)/6_metal_check.rpt $(ECO_DIR)/reroute_nets.txt \
-	    -o $(ECO_DIR)/reroute_next.txt --reasons $(ECO_DIR)/reroute_reasons.txt || status=$$?; \
+	    --blockages $(ECO_DIR)/reroute_blockages.txt || status=$$?; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 3 ] || [ $$round -ge $(METAL_ROUNDS) ]; then \
 	    echo "metal: checker markers remain after round $$round ($(ECO_DIR)/6_metal_check.rpt)"; exit 1; \
 	  fi; \
-	  mv $(ECO_DIR)/reroute_next.txt $(ECO_DIR)/reroute_nets.txt; \
 	  round=$$((round + 1)); \
 	done
 	METAL_STEP=readback $(OPENROAD_RUN) flow/metal_route.tcl > $(ECO_LOG_DIR)/6_metal_readback.log 2>&1 \

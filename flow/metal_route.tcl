@@ -36,7 +36,10 @@ if {$::env(METAL_STEP) eq "route"} {
   # CORNERSPACING, 20 nm) between its wires and special wiring, so a clean
   # route here can still break it against held wires. Sign-off's routing
   # and DRC checks see those corners once the nets are ordinary again.
-  detailed_route -output_drc $eco/6_metal_drc.rpt -verbose 1
+  # A round that routes clean does so in about five iterations. One that is
+  # still short after 20 has a blockage in a net's way, which the next round
+  # gives back, so the router's 64 iterations are not waited out.
+  detailed_route -output_drc $eco/6_metal_drc.rpt -verbose 1 -droute_end_iter 20
   set violations [drt::detailed_route_num_drvs]
   # ASAP7's LEFs carry no antenna rules, so this count stays at zero
   check_antennas -report_file $eco/6_metal_antenna.rpt
@@ -44,8 +47,14 @@ if {$::env(METAL_STEP) eq "route"} {
   metal_log "detailed route: $violations violations, $antennas antenna violations"
 
   write_def $eco/6_routed.def
-  if {$violations > 0 || $antennas > 0} {
-    error "metal: $violations router violations and $antennas antenna violations ($eco/6_metal_drc.rpt)"
+  if {$antennas > 0} {
+    error "metal: $antennas antenna violations ($eco/6_metal_antenna.rpt)"
+  }
+  # Router violations end the session with status 4, so that the round can
+  # give a blockage that caused them back to its held net
+  if {$violations > 0} {
+    puts "metal: $violations router violations ($eco/6_metal_drc.rpt)"
+    exit 4
   }
   exit
 }

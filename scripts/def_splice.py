@@ -297,7 +297,29 @@ def hold(arguments):
     output.append(f"NETS {len(kept)} ;")
     output.extend(kept)
     output.extend(lines[nets_end:])
+
+    # Routing blockages that keep the rerouted nets off places where the
+    # router's checker found them too close to a held wire
+    blockages = []
+    if arguments.blockages:
+        with open(arguments.blockages) as file:
+            for line in file:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                layer, x0, y0, x1, y1 = words[0], *(int(word) for word in words[1:5])
+                blockages.append(f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
+    if blockages:
+        try:
+            start, end = section(output, "BLOCKAGES")
+            count = int(output[start].split()[1])
+            output = output[:start] + [f"BLOCKAGES {count + len(blockages)} ;"] + output[start + 1:end] + blockages + output[end:]
+        except DefError:
+            design_end = output.index("END DESIGN")
+            output = output[:design_end] + [f"BLOCKAGES {len(blockages)} ;"] + blockages + ["END BLOCKAGES"] + output[design_end:]
     write_lines(arguments.output, output)
+    if blockages:
+        print(f"def_splice: {len(blockages)} routing blockages added")
     print(f"def_splice: {len(kept)} nets to route, {special_count} special nets and "
           f"{held_count} held nets as special wiring "
           f"({held_shapes} shapes) in {arguments.output}")
@@ -476,6 +498,11 @@ def boxes(arguments):
                         xs.append(x)
                         ys.append(y)
         if not xs:
+            # a net left with one pin (a tie whose loads moved away) has nothing to route
+            if len(net["connections"]) < 2:
+                print(f"def_splice: boxes: {net['name']} has {len(net['connections'])} pin, no routing")
+                found[net["name"]] = None
+                continue
             raise DefError(f"net {net['name']}: no routing in {arguments.routed}")
         found[net["name"]] = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
     missing = sorted(names - set(found))
@@ -483,46 +510,116 @@ def boxes(arguments):
         raise DefError(f"{len(missing)} listed nets not in {arguments.routed}: {' '.join(missing[:5])}")
     with open(arguments.output, "w") as file:
         for name in sorted(found):
-            file.write("{} {} {} {} {}\n".format(name, *found[name]))
-    print(f"def_splice: boxes of {len(found)} nets written to {arguments.output}")
+            if found[name]:
+                file.write("{} {} {} {} {}\n".format(name, *found[name]))
+    print(f"def_splice: boxes of {sum(1 for box in found.values() if box)} nets written to {arguments.output}")
 
 
 def widen(arguments):
-    """Nets to reroute in the next round: the held nets that the router's checker
-    finds against a rerouted net. Exit 0 when nothing involves a rerouted net,
-    3 when the list grew, 1 on a marker between rerouted nets alone."""
-    names = read_net_list(arguments.nets)
-    listed = set(names)
+    """Routing blockages for the next round: each marker of the router's checker
+    between a rerouted net and a held one, grown by the margin on its layer.
+    Exit 0 when no marker involves a rerouted net, 3 when blockages were added,
+    1 on a marker among rerouted nets alone or on the same place twice."""
+    names = set(read_net_list(arguments.nets))
     text = open(arguments.report).read()
-    markers = re.findall(r"violation type: (.+?)\n\s*srcs:(.*?)\n\s*bbox = (.*?)\n", text)
-    if "violation type" in text and not markers:
-        raise DefError(f"{arguments.report}: markers that could not be read")
-    added = {}
+    markers = re.findall(r"violation type: (.+?)\n\s*srcs:(.*?)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*"
+                         r"\(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)", text)
+    if text.count("violation type") != len(markers):
+        raise DefError(f"{arguments.report}: {text.count('violation type') - len(markers)} markers that could not be read")
+    units = arguments.units
+    grow = round(arguments.margin * units / 1000)
+    known = set()
+    try:
+        with open(arguments.blockages) as file:
+            known = {tuple(line.split()[:5]) for line in file if line.split() and not line.startswith("#")}
+    except FileNotFoundError:
+        pass
+    added = []
     stuck = []
-    for kind, sources, where in markers:
+    this_round = set()
+    for kind, sources, x0, y0, x1, y1, layer in markers:
         nets = re.findall(r"net:(\S+)", sources)
-        if not any(net in listed for net in nets):
+        rerouted = [net for net in nets if net in names]
+        if not rerouted:
             continue
-        held = [net for net in nets if net not in listed]
+        held = [net for net in nets if net not in names]
+        where = f"({x0}, {y0}) - ({x1}, {y1}) on {layer}"
         if not held:
-            stuck.append(f"{kind.strip()} between {' '.join(nets)} at {where.strip()}")
+            stuck.append(f"{kind.strip()} of {' '.join(nets)} at {where}")
             continue
-        for net in held:
-            others = [other for other in nets if other in listed]
-            added.setdefault(net, f"{kind.strip()} to {' '.join(others)} at {where.strip()}")
+        box = (layer, str(round(float(x0) * units) - grow), str(round(float(y0) * units) - grow),
+               str(round(float(x1) * units) + grow), str(round(float(y1) * units) + grow))
+        if box in known:
+            stuck.append(f"{kind.strip()} of {' '.join(nets)} at {where}, already blocked")
+            continue
+        if box in this_round:
+            continue
+        this_round.add(box)
+        added.append(" ".join(box) + f" # {kind.strip()}, {' '.join(rerouted)} against {' '.join(held)} at {where}")
     for line in stuck:
-        print(f"def_splice: widen: marker among rerouted nets alone: {line}")
+        print(f"def_splice: widen: {line}")
     if stuck:
         return 1
     if not added:
         print("def_splice: widen: no marker involves a rerouted net")
         return 0
-    with open(arguments.output, "w") as file:
-        file.write("\n".join(names + sorted(added)) + "\n")
+    with open(arguments.blockages, "a") as file:
+        file.write("\n".join(added) + "\n")
+    print(f"def_splice: widen: {len(added)} routing blockages for the next round")
+    for line in added:
+        print(f"def_splice: widen:   {line}")
+    return 3
+
+
+def unblock(arguments):
+    """After a round whose route ended with violations against a blockage: each
+    blockage within the distance of such a violation is taken away, and the held
+    net that it was set against joins the reroute instead. Exit 3 when the list
+    changed, 1 when no violation involves a blockage."""
+    names = read_net_list(arguments.nets)
+    text = open(arguments.report).read()
+    violations = re.findall(r"violation type: (.+?)\n\s*srcs:(.*?)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*"
+                            r"\(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)", text)
+    if text.count("violation type") != len(violations):
+        raise DefError(f"{arguments.report}: {text.count('violation type') - len(violations)} violations that could not be read")
+    units = arguments.units
+    reach = round(arguments.distance * units / 1000)
+    places = [(layer, round(float(x0) * units), round(float(y0) * units), round(float(x1) * units), round(float(y1) * units))
+              for kind, sources, x0, y0, x1, y1, layer in violations if "obstruction" in sources]
+    if not places:
+        print("def_splice: unblock: no violation involves a blockage")
+        return 1
+    kept = []
+    added = {}
+    with open(arguments.blockages) as file:
+        lines = file.read().splitlines()
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            kept.append(line)
+            continue
+        layer, x0, y0, x1, y1 = words[0], *(int(word) for word in words[1:5])
+        near = any(layer == place[0] and x0 - reach <= place[3] and place[1] <= x1 + reach
+                   and y0 - reach <= place[4] and place[2] <= y1 + reach for place in places)
+        if not near:
+            kept.append(line)
+            continue
+        held = re.search(r" against (\S+) at ", line)
+        if not held:
+            raise DefError(f"blockage without its held net: {line}")
+        added.setdefault(held.group(1), "held net near a rerouted net's access: " + line.split("#", 1)[1].strip())
+    if not added:
+        print("def_splice: unblock: no blockage lies near the violations")
+        return 1
+    with open(arguments.blockages, "w") as file:
+        file.write("\n".join(kept) + "\n")
+    new_names = names + sorted(net for net in added if net not in names)
+    with open(arguments.nets, "w") as file:
+        file.write("\n".join(new_names) + "\n")
     with open(arguments.reasons, "a") as file:
         for net in sorted(added):
             file.write(f"{net} {added[net]}\n")
-    print(f"def_splice: widen: {len(added)} held nets join the reroute: {' '.join(sorted(added))}")
+    print(f"def_splice: unblock: {len(added)} blockages taken away, their held nets rerouted: {' '.join(sorted(added))}")
     return 3
 
 
@@ -533,6 +630,7 @@ def main():
     command.add_argument("patched")
     command.add_argument("nets")
     command.add_argument("--lef", required=True, help="technology LEF, for the default wire widths")
+    command.add_argument("--blockages", help="routing blockages to add: LAYER X0 Y0 X1 Y1 per line")
     command.add_argument("-o", "--output", required=True)
     command = commands.add_parser("splice", help="the listed nets' wiring from the routed DEF into the patched DEF")
     command.add_argument("patched")
@@ -544,11 +642,19 @@ def main():
     command.add_argument("nets")
     command.add_argument("--margin", type=float, default=2.0, help="microns added on every side")
     command.add_argument("-o", "--output", required=True)
-    command = commands.add_parser("widen", help="held nets that the checker finds against rerouted nets join the list")
+    command = commands.add_parser("widen", help="blockages where the checker finds a rerouted net against a held one")
     command.add_argument("report")
     command.add_argument("nets")
-    command.add_argument("-o", "--output", required=True)
+    command.add_argument("--blockages", required=True, help="file of blockages, appended to: LAYER X0 Y0 X1 Y1 # reason")
+    command.add_argument("--units", type=int, default=1000, help="DEF units a micron")
+    command.add_argument("--margin", type=float, default=20, help="nm added on every side of a marker")
+    command = commands.add_parser("unblock", help="blockages near the route's violations give way to their held nets")
+    command.add_argument("report")
+    command.add_argument("nets", help="reroute list, extended in place")
+    command.add_argument("--blockages", required=True)
     command.add_argument("--reasons", required=True, help="file that each added net's reason is appended to")
+    command.add_argument("--units", type=int, default=1000, help="DEF units a micron")
+    command.add_argument("--distance", type=float, default=100, help="nm between a violation and a blockage")
     command = commands.add_parser("compare", help="nets whose connections or wiring differ; fails outside the list")
     command.add_argument("first")
     command.add_argument("second")
@@ -556,7 +662,7 @@ def main():
     arguments = parser.parse_args()
     try:
         status = {"hold": hold, "splice": splice, "compare": compare, "boxes": boxes,
-                  "widen": widen}[arguments.command](arguments)
+                  "widen": widen, "unblock": unblock}[arguments.command](arguments)
     except (DefError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"def_splice: {arguments.command}: {error.__class__.__name__}: {error}", file=sys.stderr)
         return 1

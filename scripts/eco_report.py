@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Summary of a metal-only ECO's layout folder (build/flow/REV_eco1): the spares
-connected, the nets whose connections changed, the nets rerouted and why, the
-masks that differ from the base layers, and the slack of the new paths.
-Fails when a report is missing or unread, when a net outside the lists was
-rerouted, when the rerouted nets exceed 1% of the signal nets, when a mask
-that must stay (M8, M9 and their vias) differs, or when a new path misses
-the sign-off margins (setup 3 ps, hold 5 ps)."""
+connected, the nets whose connections changed, the nets rerouted and the routing
+blockages that steered them, the masks that differ from the base layers, and the
+slack of the new paths. Fails when a report is missing or unread, when a net whose
+connections did not change was rerouted without a reason, when the rerouted nets exceed 1% of the
+nets, when a mask that must stay differs, or when a new path misses the sign-off
+margins (setup 3 ps, hold 5 ps)."""
 
 import argparse
 import os
@@ -48,19 +48,20 @@ def main():
         fail("eco_map.rpt lists no spare")
     print(f"eco_report: {len(spares)} spares connected, {len(rows)} pin connections changed")
 
-    # Nets: changed connections, rerouted, and the reasons for the others
+    # Nets: changed connections and rerouted
     changed = net_list(os.path.join(folder, "eco_nets.txt"))
     rerouted = net_list(os.path.join(folder, "reroute_nets.txt"))
     reasons = {}
-    reasons_path = os.path.join(folder, "reroute_reasons.txt")
-    for line in read(reasons_path).splitlines():
-        if line.strip():
+    for line in read(os.path.join(folder, "reroute_reasons.txt")).splitlines():
+        if line.strip() and not line.startswith("#"):
             name, reason = line.split(" ", 1)
             reasons[name] = reason
     extra = [net for net in rerouted if net not in changed]
     unexplained = [net for net in extra if net not in reasons]
     if unexplained:
-        fail(f"rerouted without a reason: {' '.join(unexplained)}")
+        fail(f"rerouted nets whose connections did not change, without a reason: {' '.join(unexplained)}")
+    blockages = [line for line in read(os.path.join(folder, "reroute_blockages.txt")).splitlines()
+                 if line.strip() and not line.startswith("#")]
 
     compare = read(os.path.join(folder, "6_final_compare.rpt"))
     summary = re.search(r"compare: (\d+) / (\d+) nets, (\d+) with other connections, (\d+) with other wiring, "
@@ -74,9 +75,11 @@ def main():
         fail(f"wiring differs on nets outside the reroute list: {' '.join(outside[:10])}")
     share = wiring / total
     print(f"eco_report: {len(changed)} nets with new connections, {wiring} nets with new wiring of {total} "
-          f"({100 * share:.3f}%, {added} new), {len(extra)} of them held nets rerouted for the router's checker")
+          f"({100 * share:.3f}%, {added} new), {len(blockages)} routing blockages from the router's checker")
+    for line in blockages:
+        print(f"eco_report:   blockage {line}")
     for net in extra:
-        print(f"eco_report:   {net}: {reasons[net]}")
+        print(f"eco_report:   held net rerouted: {net}, {reasons[net]}")
     if removed:
         fail(f"{removed} nets of the base layers are gone")
     if share > REROUTE_SHARE:
