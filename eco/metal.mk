@@ -39,9 +39,9 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_patched.def $(ECO_NETS) $(ECO_BASE_ODB) flo
 	  grep -E '^metal:|DRT-0267' $(ECO_LOG_DIR)/6_metal_route_$$round.log | tail -3; \
 	  if [ $$status -eq 4 ] && [ $$round -lt $(METAL_ROUNDS) ]; then \
 	    cp $(ECO_DIR)/6_metal_drc.rpt $(ECO_DIR)/6_metal_drc_$$round.rpt; \
-	    python3 scripts/def_splice.py unblock $(ECO_DIR)/6_metal_drc.rpt $(ECO_DIR)/reroute_nets.txt \
-	      --blockages $(ECO_DIR)/reroute_blockages.txt --reasons $(ECO_DIR)/reroute_reasons.txt \
-	      || { echo "metal: router violations after round $$round ($(ECO_DIR)/6_metal_drc.rpt)"; exit 1; }; \
+	    given=0; python3 scripts/def_splice.py unblock $(ECO_DIR)/6_metal_drc.rpt $(ECO_DIR)/reroute_nets.txt \
+	      --blockages $(ECO_DIR)/reroute_blockages.txt --reasons $(ECO_DIR)/reroute_reasons.txt || given=$$?; \
+	    if [ $$given -ne 3 ]; then echo "metal: router violations after round $$round ($(ECO_DIR)/6_metal_drc.rpt)"; exit 1; fi; \
 	    round=$$((round + 1)); continue; \
 	  fi; \
 	  if [ $$status -ne 0 ]; then tail -20 $(ECO_LOG_DIR)/6_metal_route_$$round.log; exit 1; fi; \

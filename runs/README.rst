@@ -402,7 +402,29 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 58,005
      - 8,788.5
+   * - `spares-1 <spares-1.rst>`_
+     - base, 3 lanes
+     - spares and the metal revision, ``make signoff-build-base`` in the working checkout, sign-off by hand (28 passed, ``record`` failed on moved figures)
+     - +31.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 55,394
+     - 8,346.3
+   * - `spares-1 <spares-1.rst>`_
+     - drop, 3 lanes
+     - the same (29 passed, ``design`` read a stale copy of the RTL)
+     - +15.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 58,333
+     - 8,844.6
 
+`spares-1 <spares-1.rst>`_ built both revisions with spare groups, and
+`eco1-1 <eco1-1.rst>`_ made ECO 1 in metal on them.
 `checks <checks.rst>`_ records each CI check of the flow failing on a bad
 input. `sizing <sizing.rst>`_ chose the lane count and `outline <outline.rst>`_
 froze the die from the drop's netlist.

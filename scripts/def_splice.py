@@ -572,10 +572,11 @@ def widen(arguments):
 
 
 def unblock(arguments):
-    """After a round whose route ended with violations against a blockage: each
-    blockage within the distance of such a violation is taken away, and the held
-    net that it was set against joins the reroute instead. Exit 3 when the list
-    changed, 1 when no violation involves a blockage."""
+    """After a round whose route ended with violations: a held net that a violation
+    names beside a rerouted net joins the reroute, and each blockage within the
+    distance of a violation against a blockage is taken away, its held net
+    rerouted instead. Exit 3 when the list changed, 1 when nothing could be
+    changed."""
     names = read_net_list(arguments.nets)
     text = open(arguments.report).read()
     violations = re.findall(r"violation type: (.+?)\n\s*srcs:(.*?)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*"
@@ -586,11 +587,20 @@ def unblock(arguments):
     reach = round(arguments.distance * units / 1000)
     places = [(layer, round(float(x0) * units), round(float(y0) * units), round(float(x1) * units), round(float(y1) * units))
               for kind, sources, x0, y0, x1, y1, layer in violations if "obstruction" in sources]
-    if not places:
-        print("def_splice: unblock: no violation involves a blockage")
-        return 1
-    kept = []
+    listed = set(names)
     added = {}
+
+    # A held net that the router could not clear from a rerouted one joins it
+    for kind, sources, x0, y0, x1, y1, layer in violations:
+        nets = re.findall(r"net:(\S+)", sources)
+        rerouted = [net for net in nets if net in listed]
+        if not rerouted:
+            continue
+        for net in nets:
+            if net not in listed:
+                added.setdefault(net, f"router {kind.strip()} against {' '.join(rerouted)} at "
+                                      f"({x0}, {y0}) - ({x1}, {y1}) on {layer}")
+    kept = []
     with open(arguments.blockages) as file:
         lines = file.read().splitlines()
     for line in lines:
@@ -609,7 +619,7 @@ def unblock(arguments):
             raise DefError(f"blockage without its held net: {line}")
         added.setdefault(held.group(1), "held net near a rerouted net's access: " + line.split("#", 1)[1].strip())
     if not added:
-        print("def_splice: unblock: no blockage lies near the violations")
+        print("def_splice: unblock: no violation involves a blockage or a held net")
         return 1
     with open(arguments.blockages, "w") as file:
         file.write("\n".join(kept) + "\n")
@@ -619,7 +629,7 @@ def unblock(arguments):
     with open(arguments.reasons, "a") as file:
         for net in sorted(added):
             file.write(f"{net} {added[net]}\n")
-    print(f"def_splice: unblock: {len(added)} blockages taken away, their held nets rerouted: {' '.join(sorted(added))}")
+    print(f"def_splice: unblock: {len(added)} held nets rerouted: {' '.join(sorted(added))}")
     return 3
 
 

@@ -1,0 +1,80 @@
+eco1-1: ECO 1 in metal on the spares-1 databases
+================================================
+
+The first build of ECO 1 on both revisions, from the final databases of run
+``spares-1``, by ``make eco1-layout REV=base`` and ``REV=drop`` in the working
+checkout (commits 9d1a18a to 6d2d914; the route step was rerun by hand after the
+fixes below).
+
+Finding the change
+------------------
+
+The ECO RTL was synthesized with the flow's script, and read once more without ABC
+so that its wire names stay. Against the released netlists, ``netlist_compare.py
+registers`` finds two registers changed: ``u_registers.status_dropped_reg`` is new,
+and the next state of ``cross_rdata[8]_reg`` differs (STATUS bit 8 and CAPABILITY
+bit 8 in the read mux). ``find`` then looked for the nets that the change could tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO RTL net
+     - base
+     - drop
+   * - ``u_ingest.discard`` (drop, halted or a stale tuple)
+     - ``_12598_``, NAND2 output
+     - none; ``u_ingest.accept`` and ``u_skid.main_free`` instead
+   * - ``beat_valid``, ``u_sequencer.aborting``, ``u_registers.status_write``,
+       ``u_registers.perform_read``, ``logic_rst_n``
+     - found, some inverted
+     - found, some inverted
+   * - ``u_sequencer.echo_match`` (the 124-bit ECHO compare)
+     - none
+     - none
+   * - ``state == TAKE_ECHO``, ``command_addr == REG_STATUS``
+     - none
+     - none
+
+ABC merged the ECHO compare into the state register's next-state logic, and no net
+of either layout holds it alone. A spare-cell copy would have taken about 144
+gates. The ECO RTL therefore defines the ECHO case by the condition under which
+the state register leaves TAKE_ECHO, which the layout has at the register's D pins:
+in TAKE_ECHO, bit 0 of the next state is set and bit 4 clear exactly when the ECHO
+is taken. This equals ``!echo_match`` in every reachable state, because no error can
+arise while tuples are blocked, and both ECO benches pass with it. The state and
+address decodes are built from the registers' QN pins.
+
+The change is 26 spare gates and one spare flop on the base, 28 and one on the
+drop (``eco/eco1/*.map``). Before any routing, the patched netlist of each layout was
+held to the ECO RTL's netlist:
+
+.. code-block:: text
+
+   summary      18939 functions compared, 0 differences, 46 unused registers, ...   (base)
+   summary      20306 functions compared, 0 differences, 46 unused registers, ...   (drop)
+
+The 46 unused registers are the spare flops left over.
+
+Routing only the changed nets
+-----------------------------
+
+The base's change touches 62 nets (34 of the released layout and 28 new), the
+drop's 65. In the scratch DEF every other net is special wiring. The router routed
+the base's 62 nets in 229 s with no violation, but its checker then found 24 corner
+spacing markers (M2 and M3, 20 nm) between new wires and held ones on the final
+database, where every net is ordinary. The router does not apply that rule against
+special wiring: on the scratch database the same checker finds nothing at the
+same places. The same was seen on a test edit of release 1.2's base (24 nets,
+11 markers).
+
+Two ways of mending this were tried:
+
+* Rerouting each held net that a marker names, together with the changed nets:
+  on the test edit, 35 nets were routed and the router stayed at 5 violations
+  for 50 iterations.
+* A routing blockage 20 nm around each marker, so that the changed nets route
+  elsewhere: on the test edit 10 of 11 markers went, but two blockages lay in the
+  access of a changed net's pin, and the router stayed at 7 violations there.
+
+The stage now combines them: blockages first, and a blockage near a remaining
+router violation is given back and its held net rerouted in the next round.
