@@ -275,7 +275,7 @@ before work began. Its serious findings follow.
        bit 8, and each exact STATUS expectation takes bit 8 from the drop definition.
        ``tb/`` stays equal to the locked copy.
      - The whole patched bench on both ECO revisions, and directed runs of the new bit.
-     - open
+     - passes in ``make eco1-bench`` on both ECO copies
    * - R2
      - The drop's make rule applies every ``eco/*.patch`` to the drop's copy. An ECO
        patch there would go into the drop's base layers, the drop's ECO revision would
@@ -285,7 +285,7 @@ before work began. Its serious findings follow.
        and drop + ECO 1.
      - The base and drop benches require CAPABILITY bits 11:8 to read 0, the ECO
        benches 1.
-     - open
+     - passes in ``make ci`` (drop 0, ECO 1 on both revisions 1)
    * - R3
      - The flow's router on the routed database has already failed to route only the
        changed nets: with ``ECO_REROUTE=changed`` it ripped up every net, stalled at 164
@@ -297,7 +297,8 @@ before work began. Its serious findings follow.
        streamed with LEFs found from that folder.
      - The ECO report counts the rerouted nets, sign-off's ``frozen`` (base layers)
        passes, and a layer-by-layer GDS comparison lists the changed masks.
-     - open
+     - open: in ``eco1-1`` the router left corner spacing against held
+       wires unchecked, and the route needs rounds around its checker's markers
    * - R4
      - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and the scan
        reorder reconnects SI on every scan flop. Without ``dont_touch``, the closure
@@ -310,7 +311,8 @@ before work began. Its serious findings follow.
        ``dont_touch`` before it reconnects a spare.
      - The tree and chain reports count the spare flops as sinks and chain members, and
        the cell-kind report shows no spare swapped or resized.
-     - open
+     - passes in ``spares-1``: 47 more sinks (169 ungated leaf
+       buffers), chains of 1,238, no spare retyped
    * - R5
      - Goals of release 1.2's figures plus the spares' own area and leakage fail at
        once. Spare flops on the tree add clock power, tree cells and hold cells that
@@ -321,7 +323,8 @@ before work began. Its serious findings follow.
        release 1.2 (base 8,484.4 um2 and 88.7 mW, drop 8,964.2 um2 and 90.9 mW).
      - Sign-off's ``goals`` in the record and release runs, and the record's breakdown
        of the spares' cost.
-     - open
+     - passes in ``spares-1`` (8,346.3 / 8,844.6 um2, 88.2 / 90.4 mW);
+       the release run judges it
 
 Lesser points were taken into the plan as they stood. STATUS.dropped is defined by
 drop mode, and a beat that raises a protocol error sets only the error. The clearing

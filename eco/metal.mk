@@ -12,7 +12,10 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # its pin, the round after gives the blockage back and reroutes the held net
 # instead. Rerouting every such held net from the start left the router with 5
 # violations that it could not clear. At most this many rounds:
-METAL_ROUNDS ?= 6
+METAL_ROUNDS ?= 12
+# METAL_RESUME=1 goes on from the round and lists where a run stopped; the
+# rounds repeat exactly, so it gives what an uninterrupted run gives
+METAL_RESUME ?= 0
 
 .PHONY: metal-route metal-gds
 
@@ -27,10 +30,14 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_patched.def $(ECO_NETS) $(ECO_BASE_ODB) flo
 	python3 scripts/def_splice.py compare $(ECO_BASE_DEF) $(ECO_DIR)/6_patched.def --allow $(ECO_NETS) \
 	  > $(ECO_DIR)/6_patched_compare.rpt || (tail -20 $(ECO_DIR)/6_patched_compare.rpt; exit 1)
 	tail -2 $(ECO_DIR)/6_patched_compare.rpt
-	cp $(ECO_NETS) $(ECO_DIR)/reroute_nets.txt
-	echo "# Routing blockages of the metal route's rounds, from the router's checker" > $(ECO_DIR)/reroute_blockages.txt
-	echo "# Held nets rerouted by the metal route's rounds, with their reasons" > $(ECO_DIR)/reroute_reasons.txt
-	set -e; round=1; while :; do \
+	if [ "$(METAL_RESUME)" != 1 ] || [ ! -f $(ECO_DIR)/reroute_round.txt ]; then \
+	  cp $(ECO_NETS) $(ECO_DIR)/reroute_nets.txt; \
+	  echo "# Routing blockages of the metal route's rounds, from the router's checker" > $(ECO_DIR)/reroute_blockages.txt; \
+	  echo "# Held nets rerouted by the metal route's rounds, with their reasons" > $(ECO_DIR)/reroute_reasons.txt; \
+	  echo 1 > $(ECO_DIR)/reroute_round.txt; \
+	fi
+	set -e; round=$$(cat $(ECO_DIR)/reroute_round.txt); while :; do \
+	  echo $$round > $(ECO_DIR)/reroute_round.txt; \
 	  echo "metal: round $$round"; \
 	  python3 scripts/def_splice.py hold $(ECO_DIR)/6_patched.def $(ECO_DIR)/reroute_nets.txt --lef $(TECH_LEF) \
 	    --blockages $(ECO_DIR)/reroute_blockages.txt -o $(ECO_DIR)/6_held.def; \

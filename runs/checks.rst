@@ -55,3 +55,43 @@ sign-off tool times those registers itself.
 
 The bad copies were made by a scratch script under ``build/flow/faults``. They
 are not part of the flow.
+
+Checks of release 1.3
+---------------------
+
+The checks that release 1.3 added, each run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``scripts/metal_revision.py``
+     - release 1.2's base netlist, where the field's constant was folded
+     - no wrapper tie cells, and none in the cones of bits 8 to 11 (exit 1); also
+       a tie shared by bits 8 and 9, and a second driver on bit 10's net
+   * - ``scripts/gds_compare.py --expect-equal``
+     - release 1.2's base against its drop
+     - 26 of 42 layers differ (exit 1); a 2 x 2 um box added on M2 and M8 gave
+       exactly 4.0 um2 on each, and ``--same M8`` failed
+   * - ``scripts/cell_kinds.py --expect-spares``
+     - a copy with one spare NAND2 as NOR2x1, one buffer as BUFx4 and one flop as
+       RVT
+     - the three spares listed, exit 1; also a spare of unknown kind
+   * - ``scripts/capability_field.py``
+     - the base bench's log held to metal revision 1
+     - ``metal revision 0, expected 1``
+   * - ``scripts/netlist_compare.py registers --fail-on-difference``
+     - a final netlist with one NAND2 replaced by a NOR2
+     - ``differs u_ingest.address[21]_reg next``, exit 1
+   * - ``scripts/eco_anchors.py``
+     - a map that taps a net of no function in the layout
+     - ``no_such_net same: no net of the layout has this function``, exit 1
+   * - ``scripts/def_splice.py compare``
+     - an allow list without one changed net; a held wire moved 36 nm; a filler
+       moved one site
+     - exit 1 on each
+   * - ``scripts/eco_report.py``
+     - an ECO folder without its route's compare report
+     - ``FAIL: No such file or directory``, exit 1
