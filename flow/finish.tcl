@@ -60,21 +60,12 @@ report_clock_skew -hold -digits 1 >> $out/6_final_skew.rpt
 write_sdc $out/6_final.sdc
 puts [exec cat $out/6_final_timing.rpt]
 
-# A metal ECO's new paths: the worst setup path at SS and hold path at FF
-# through each net that it made, functional mode
+# A metal ECO's new paths: the worst setup and hold paths through the nets
+# that it made, functional mode, over both corners
 if {[info exists ::env(FINISH_METAL)] && $::env(FINISH_METAL)} {
-  set report [open $out/6_final_eco_paths.rpt w]
-  puts $report [format "%-32s %12s %12s  %s" net setup_ss_ps hold_ff_ps "worst setup endpoint"]
-  foreach net [lsort [get_full_name [get_nets $::env(ECO_NAME)_*]]] {
-    set setup [find_timing_paths -through [get_nets $net] -path_delay max -corner slow]
-    set hold [find_timing_paths -through [get_nets $net] -path_delay min -corner fast]
-    if {[llength $setup] == 0 || [llength $hold] == 0} {
-      puts $report [format "%-32s %12s %12s" $net untimed untimed]
-      continue
-    }
-    puts $report [format "%-32s %12.1f %12.1f  %s" $net [sta::time_sta_ui [get_property [lindex $setup 0] slack]] \
-      [sta::time_sta_ui [get_property [lindex $hold 0] slack]] [get_full_name [get_property [lindex $setup 0] endpoint]]]
-  }
-  close $report
-  puts [exec cat $out/6_final_eco_paths.rpt]
+  set eco_nets [get_nets $::env(ECO_NAME)_*]
+  report_checks -path_delay max -through $eco_nets -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 > $out/6_final_eco_setup.rpt
+  report_checks -path_delay min -through $eco_nets -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 > $out/6_final_eco_hold.rpt
 }

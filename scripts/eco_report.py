@@ -98,25 +98,18 @@ def main():
         fail("the mask comparison gives no layer summary")
 
     # New paths
-    paths = read(os.path.join(folder, "6_final_eco_paths.rpt")).splitlines()
-    worst_setup = worst_hold = None
-    misses = []
-    for line in paths[1:]:
-        words = line.split()
-        if len(words) < 3:
-            continue
-        if words[1] == "untimed":
-            continue
-        setup, hold = float(words[1]), float(words[2])
-        worst_setup = setup if worst_setup is None else min(worst_setup, setup)
-        worst_hold = hold if worst_hold is None else min(worst_hold, hold)
-        if setup < SETUP_MARGIN_PS or hold < HOLD_MARGIN_PS:
-            misses.append(f"{words[0]} (setup {setup:.1f}, hold {hold:.1f} ps)")
-    if worst_setup is None:
-        fail("6_final_eco_paths.rpt has no timed net")
-    print(f"eco_report: new paths, worst setup {worst_setup:.1f} ps at SS, worst hold {worst_hold:.1f} ps at FF")
-    if misses:
-        fail("new paths under the margins: " + ", ".join(misses))
+    worst = {}
+    for kind in ("setup", "hold"):
+        text = read(os.path.join(folder, f"6_final_eco_{kind}.rpt"))
+        slacks = [float(value) for value in re.findall(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", text, re.M)]
+        if not slacks:
+            fail(f"6_final_eco_{kind}.rpt holds no path")
+        endpoint = re.search(r"^Endpoint: (\S+)", text, re.M).group(1)
+        worst[kind] = (min(slacks), endpoint)
+    print(f"eco_report: new paths, worst setup {worst['setup'][0]:.1f} ps (to {worst['setup'][1]}), "
+          f"worst hold {worst['hold'][0]:.1f} ps (to {worst['hold'][1]})")
+    if worst["setup"][0] < SETUP_MARGIN_PS or worst["hold"][0] < HOLD_MARGIN_PS:
+        fail("new paths under the margins of 3 ps setup and 5 ps hold")
 
     started = os.path.join(folder, "eco_started")
     finished = os.path.join(folder, "6_final.gds")
