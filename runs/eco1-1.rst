@@ -78,3 +78,71 @@ Two ways of mending this were tried:
 
 The stage now combines them: blockages first, and a blockage near a remaining
 router violation is given back and its held net rerouted in the next round.
+
+On the base the route closed in eight rounds. The first six ran in one make and
+stopped at the round limit of the time, with one router violation at a blockage.
+The last two went on from its lists (``METAL_RESUME=1``, which repeats exactly). In
+all, the checker's markers gave 28 blockages, and 6 held nets were rerouted. The
+base's final database differs from the released one in 68 routed nets (62 whose
+connections changed, 28 of them new), 0.12% of the nets:
+
+.. code-block:: text
+
+   compare: 56211 / 56239 nets, 34 with other connections, 40 with other wiring, 0 removed, 28 added
+   compare: components, pins, rows, tracks, blockages and special nets are the same
+
+On the drop, with ``make eco1-layout REV=drop`` and the route step rerun after
+the fixes, five rounds closed:
+
+.. list-table:: Drop, rounds of the metal route
+   :header-rows: 1
+
+   * - round
+     - router
+     - then
+   * - 1
+     - 3 shorts against held M2 wires at new spare pins (443 s)
+     - their 3 held nets rerouted
+   * - 2
+     - clean (250 s)
+     - the checker's markers gave 27 blockages
+   * - 3
+     - 5 violations at blockages (448 s)
+     - 3 blockages given back, 4 held nets rerouted
+   * - 4
+     - clean (236 s)
+     - 6 more blockages
+   * - 5
+     - clean (249 s)
+     - no marker involves a rerouted net
+
+.. code-block:: text
+
+   compare: 59092 / 59122 nets, 35 with other connections, 42 with other wiring, 0 removed, 30 added
+   compare: components, pins, rows, tracks, blockages and special nets are the same
+
+The final database reads back to the spliced DEF byte for byte. 72 nets were
+routed, 0.12% of the nets: the 65 whose connections changed and 7 held nets with
+their reasons in ``reroute_reasons.txt``.
+
+Timing of the new paths
+-----------------------
+
+The drop's ECO misses setup. Its final report reads, in the functional mode:
+
+.. code-block:: text
+
+   func  slow  setup WNS   -384.6  TNS     -384.6  hold WNS      8.7  (ps)
+   func  fast  setup WNS    220.3  TNS        0.0  hold WNS      5.1  (ps)
+
+The one failing endpoint is the spare flop's D pin. The path comes from the
+challenge buffer's valid register through the sequencer's next-state logic and
+arrives at the state register's D pin at 1,277 ps, whose own setup it meets.
+The ECHO term then adds an inverter, three spare gates and their wires (408 ps),
+and the spare flop is clocked 67 ps before the launching register. The ECHO term
+cannot be taken from the state register's D pins in the same cycle. The fix is
+for the ECO RTL to register ``echo_waiting`` in a second spare flop and to take
+the ECHO as dropped one cycle later when the state has not moved to TAKE_ALPHA,
+which the layout has at the state register's QN pins. STATUS.dropped is then
+set one cycle after such a beat, and the documents must say so. This was not
+built in this run.
