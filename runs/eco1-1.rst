@@ -125,17 +125,45 @@ The final database reads back to the spliced DEF byte for byte. 72 nets were
 routed, 0.12% of the nets: the 65 whose connections changed and 7 held nets with
 their reasons in ``reroute_reasons.txt``.
 
-Timing of the new paths
------------------------
+Masks
+-----
 
-The drop's ECO misses setup. Its final report reads, in the functional mode:
+``scripts/gds_compare.py`` against the released GDS, with every layer up to the
+first cut and the M8/M9 grid required unchanged, passed on both. The base's ECO
+changes 11 masks, M1 to M6 and V1 to V5; M7, V6 and everything above and below
+them are unchanged:
 
 .. code-block:: text
 
-   func  slow  setup WNS   -384.6  TNS     -384.6  hold WNS      8.7  (ps)
-   func  fast  setup WNS    220.3  TNS        0.0  hold WNS      5.1  (ps)
+   gds_compare: 11 of 42 layers differ: 19/0 (M1 drawing), 20/0 (M2 drawing), 21/0 (V1 drawing), 25/0 (V2 drawing), 30/0 (M3 drawing), 35/0 (V3 drawing), 40/0 (M4 drawing), 45/0 (V4 drawing), 50/0 (M5 drawing), 55/0 (V5 drawing), 60/0 (M6 drawing)
+   gds_compare: PASS
 
-The one failing endpoint is the spare flop's D pin. The path comes from the
+The drop's changes 13: M1 to M7 and V1 to V6, with M8, M9, V7, V8 and the
+base layers unchanged.
+
+Timing of the new paths
+-----------------------
+
+Both ECO layouts miss setup. The final reports read, in the functional mode:
+
+.. code-block:: text
+
+   base  func  slow  setup WNS   -300.2  TNS    -3383.3  hold WNS     18.0  (ps)
+   base  func  fast  setup WNS    233.6  TNS        0.0  hold WNS      5.2  (ps)
+
+On the base, besides the spare flop's D pin (-300.2 ps, from
+``u_sequencer.source_own_reg`` through the same next-state logic), other
+endpoints sum to -3,083 ps, the worst of them ``beat_value`` registers at up to
+-35.4 ps. The tapped nets that steer those registers now also drive long wires
+to spare gates. A spare buffer at each such tap
+would carry that load. On the drop:
+
+.. code-block:: text
+
+   drop  func  slow  setup WNS   -384.6  TNS     -384.6  hold WNS      8.7  (ps)
+   drop  func  fast  setup WNS    220.3  TNS        0.0  hold WNS      5.1  (ps)
+
+On the drop the one failing endpoint is the spare flop's D pin. The path comes from the
 challenge buffer's valid register through the sequencer's next-state logic and
 arrives at the state register's D pin at 1,277 ps, whose own setup it meets.
 The ECHO term then adds an inverter, three spare gates and their wires (408 ps),
@@ -146,3 +174,39 @@ the ECHO as dropped one cycle later when the state has not moved to TAKE_ALPHA,
 which the layout has at the state register's QN pins. STATUS.dropped is then
 set one cycle after such a beat, and the documents must say so. This was not
 built in this run.
+
+Sign-off of the ECO layouts
+---------------------------
+
+``signoff run signoff/jamesonite_eco1.toml`` and ``jamesonite_drop_eco1.toml`` (not
+recorded) on these layouts, with the ECO RTL's netlist as ``files.synth`` and the
+released final databases as the frozen start. Of the checks that had finished when
+this record was written, all passed except ``slack``:
+
+- ``equiv`` proves each patched layout against the ECO RTL's netlist, with the
+  spare flop in the place of ``status_dropped``, and ``rtl`` against the patched
+  RTL. ``bench`` passes the patched bench on the RTL.
+- ``frozen`` passes with the base layers, the clock tree, ports, pins, pin order
+  and outline kept: no cell was added, removed, moved or resized.
+- ``routing`` passes: after the rounds, no corner spacing marker is left.
+- ``lvs``, ``placement``, ``electrical``, ``ir``, ``power`` and ``coverage`` pass.
+- ``slack`` fails on setup at SS in the functional mode:
+
+.. code-block:: text
+
+   base  fail setup/func/SS: -0.3226 ns (at least 0), u_sequencer.source_own_reg/QN to spare_g01_flop/D; 248 of 18902 endpoints miss, by 5.711 ns in all
+   drop  fail setup/func/SS: -0.39419 ns (at least 0), u_challenge.buffer.out_valid_reg/QN to spare_g01_flop/D; 2 of 20267 endpoints miss, by 0.3978 ns in all
+
+``drc``, ``gatesim``, ``mutants``, ``goals`` and ``record`` had not finished. Neither
+ECO is signed off.
+
+What follows
+------------
+
+#. Register the ECHO wait in a second spare flop (``echo_pending``), and count a
+   beat as dropped when the state has not moved to TAKE_ALPHA one cycle later,
+   decoded from the state register's QN pins. The ECO RTL, the model's timing of
+   the bit for that case, the bench's tracker and the documents change with it.
+#. Put a spare buffer at each tap whose net drives more than a short wire to the
+   spare gates (the base's ``beat_value`` registers).
+#. Build both ECOs again, then the release runs.
