@@ -125,6 +125,13 @@ The final database reads back to the spliced DEF byte for byte. 72 nets were
 routed, 0.12% of the nets: the 65 whose connections changed and 7 held nets with
 their reasons in ``reroute_reasons.txt``.
 
+.. image:: eco1-base-routed.png
+   :width: 360
+
+The base's ECO layout, routed (``build/flow/base_eco1/6_final.png``). The spare gates
+that ECO 1 uses lie in the southwest block, where the register file, the
+sequencer and the ingest logic are placed.
+
 Masks
 -----
 
