@@ -187,8 +187,9 @@ Sign-off of the ECO layouts
 
 ``signoff run signoff/jamesonite_eco1.toml`` and ``jamesonite_drop_eco1.toml`` (not
 recorded) on these layouts, with the ECO RTL's netlist as ``files.synth`` and the
-released final databases as the frozen start. Of the checks that had finished when
-this record was written, all passed except ``slack``:
+released final databases as the frozen start. Each gave 28 checks passed, and
+``slack`` and ``record`` failed (the record holds no figures of the ECO layouts
+yet):
 
 - ``equiv`` proves each patched layout against the ECO RTL's netlist, with the
   spare flop in the place of ``status_dropped``, and ``rtl`` against the patched
@@ -196,7 +197,8 @@ this record was written, all passed except ``slack``:
 - ``frozen`` passes with the base layers, the clock tree, ports, pins, pin order
   and outline kept: no cell was added, removed, moved or resized.
 - ``routing`` passes: after the rounds, no corner spacing marker is left.
-- ``lvs``, ``placement``, ``electrical``, ``ir``, ``power`` and ``coverage`` pass.
+- ``drc``, ``lvs``, ``placement``, ``electrical``, ``ir``, ``power``, ``gatesim``,
+  ``coverage``, ``mutants`` and ``goals`` pass.
 - ``slack`` fails on setup at SS in the functional mode:
 
 .. code-block:: text
@@ -204,8 +206,7 @@ this record was written, all passed except ``slack``:
    base  fail setup/func/SS: -0.3226 ns (at least 0), u_sequencer.source_own_reg/QN to spare_g01_flop/D; 248 of 18902 endpoints miss, by 5.711 ns in all
    drop  fail setup/func/SS: -0.39419 ns (at least 0), u_challenge.buffer.out_valid_reg/QN to spare_g01_flop/D; 2 of 20267 endpoints miss, by 0.3978 ns in all
 
-``drc``, ``gatesim``, ``mutants``, ``goals`` and ``record`` had not finished. Neither
-ECO is signed off.
+Neither ECO is signed off.
 
 What follows
 ------------
