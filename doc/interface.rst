@@ -310,10 +310,13 @@ engine needs it.
 powers are ready. Tuples of the running segment may be sent only after the ring
 response to the START write, which the engine returns only after it has left idle.
 
-After ECO 1 the engine records these drops in STATUS.dropped (bit 8). The bit is set in
-every core cycle in which the engine accepts a tuple or challenge beat and drops it: with
-no segment running (the beats that follow an abort included), a tuple of another segment
-number or epoch, and a challenge beat before the segment's ECHO. A beat that raises a
+After ECO 1 the engine records these drops in STATUS.dropped (bit 8). The bit is set one
+core cycle after every core cycle in which the engine accepts a tuple or challenge beat
+and drops it: with no segment running (the beats that follow an abort included), a tuple
+of another segment number or epoch, and a challenge beat before the segment's ECHO. The
+cycle of latency comes from the metal revision, which registers the drops in spare flops
+before they set the bit; a read of STATUS performed in the cycle right after a drop does
+not yet show it. A beat that raises a
 protocol error sets only STATUS.error and the code, and a segment whose beats are all
 used leaves the bit clear. For example, a 257th tuple of a set sets the error, and the
 tuple sent right behind it sets dropped.
@@ -427,8 +430,9 @@ Where requests meet
 
 * A ring write to STATUS in the cycle in which the sequencer sets a sticky bit: the
   bit is set (the event is not lost).
-* A ring write of 1 to STATUS.dropped in the cycle in which a beat is dropped (after
-  ECO 1): the bit is set. The write clears only drops of earlier cycles.
+* A ring write of 1 to STATUS.dropped in the cycle in which a drop sets the bit, one
+  cycle after the beat is dropped (after ECO 1): the bit is set. The write clears only
+  the bit that earlier drops set.
 * A ring read of CYCLES, STATUS or TUPLES while the sequencer updates them: the read
   returns the whole 32-bit value of one core cycle, before or after the update.
 * A START write while a segment runs: ignored, STATUS.start_ignored is set.

@@ -1442,36 +1442,43 @@ tuple or challenge beats in drop mode, and it sets CAPABILITY's metal revision t
 The RTL of the change is a patch (``eco/eco1/rtl.patch``), and the spare gates that
 build it are written by hand as a small netlist for each revision
 (``eco/eco1/*.map``). Its inputs are register pins and nets of the released layout
-that have the function of a named wire of the ECO RTL. The ECO RTL names those wires
-for this reason, and it defines the ECHO case by the state register's own condition
-for leaving TAKE_ECHO (the state's next value, bits 0 and 4), because the released
-netlist has no net for the 124-bit ECHO compare on its own. In every reachable state
-that is the same as ``!echo_match``, since no error can arise while the engine waits
-for ECHO. The maps differ in one place: the base's layout has a net for the tuple
-discard condition, and the drop's has ``accept`` and the skid buffer's ``main_free``
-instead.
+that have the function of a named wire of the ECO RTL. The released netlist has no
+net for the 124-bit ECHO compare on its own, so the ECO RTL registers a beat offered
+in TAKE_ECHO (``echo_pending``) and counts it as dropped when the state has not moved
+on to TAKE_ALPHA in the next cycle. The state can then only be TAKE_ECHO, TAKE_ALPHA or
+ABORT, which the state register's bits 0, 3 and 4 tell apart. So that every drop sets
+the bit with the same latency, and its path is short in spare cells, the drops of
+each cycle are registered too (``drop_seen``): STATUS.dropped is set one cycle after
+the drop. A first build that took the ECHO case from the state register's next value,
+without the cycle, missed setup by up to 384.6 ps (run ``eco1-1``). The maps differ
+in one place: the base's layout has a net for the tuple discard condition, and the
+drop's has ``accept`` and the skid buffer's ``main_free`` instead.
 
 .. list-table:: ECO 1 in spare cells
    :header-rows: 1
 
    * - part
      - spare cells
+   * - state decode (bits 1 to 4, 0 and 2, 3 and 4)
+     - 3 NAND2
+   * - a challenge beat flushed in IDLE or SEND_START, or in ABORT after its first cycle
+     - 2 NOR2, 1 AOI22
    * - a tuple popped and not taken
      - 1 NAND2 (base), or 1 NOR2, 1 inverter and 1 NAND2 (drop)
-   * - a challenge beat flushed outside the first cycle of ABORT
-     - 1 NOR2, 1 inverter, 1 NAND2
-   * - a beat taken in TAKE_ECHO that does not start the segment
-     - 4 NAND2, 2 NOR2, 1 inverter
-   * - any drop, the sticky bit and its clear
-     - 1 AOI22, 1 NAND2, 2 NOR2, 1 AO22, the group's scan flop
+   * - ``drop_seen``: any drop of this cycle, out of reset
+     - 1 AOI22, a scan flop
+   * - ``echo_pending``: a beat offered in TAKE_ECHO, out of reset
+     - 1 NAND2, 2 NOR2, 1 AO22, a scan flop
+   * - the sticky bit: set, clear and reset
+     - 1 NOR2 (TAKE_ALPHA), 1 OAI22, 2 NOR2, 1 AO22, a scan flop
    * - STATUS read of bit 8
      - 5 NAND2, 3 NOR2, 1 inverter, 1 AO22
    * - CAPABILITY bits 11:8 = 1
      - bit 8's loads move to ``spare_revision_tiehi``
 
-The spare flop keeps its clock, its place in its chain and its SI. Its D input takes
-the bit's next value and its QN, the scan link to the next flop, also feeds the new
-gates. Only the nets whose connections change are routed, by the method of
+Each spare flop keeps its clock, its place in its chain and its SI. Its D input takes
+the register's next value and its QN, the scan link to the next flop, also feeds the
+new gates. Only the nets whose connections change are routed, by the method of
 ``eco/README.rst``, and the masks that differ from the base layers are listed at
 sign-off (M8, M9 and their vias may not differ).
 

@@ -9,9 +9,10 @@ eco1-design:
 	python3 eco/eco1/design.py
 
 # Copy and patch, as for the drop: the copy is redone only when the hash of the copied files
-# and the patches changes. $(1) is the copy, $(2) its patches in order.
+# and the patches changes. $(1) is the copy, $(2) its patches in order. A lock keeps two
+# makes that run side by side (both ECO layouts) from copying at once.
 define eco1_copy
-	@set -e; \
+	@set -e; mkdir -p $(ECO1_DIR); exec 9> $(ECO1_DIR)/.source.lock; flock 9; \
 	files=$$(find $(DROP_COPY) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort); \
 	hash=$$(sha256sum $$files $(2) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(1)/.source_hash 2>/dev/null)" = "$$hash" ]; then \
@@ -70,13 +71,13 @@ eco1-layout: eco1-synth
 	@date +%s > $(ECO1_LAYOUT)/eco_started
 	mkdir -p $(ECO1_LAYOUT)/logs
 
-# Generic netlist of the ECO RTL, whose wire names the map uses
-	TOP=jamesonite GENERIC_NETLIST=$(ECO1_LAYOUT)/generic.v \
+# Generic netlist of the ECO RTL, whose wire names the map uses: those it taps are kept
+	python3 scripts/eco_anchors.py $(ECO1_MAP) --names > $(ECO1_LAYOUT)/anchor_names.txt
+	TOP=jamesonite GENERIC_NETLIST=$(ECO1_LAYOUT)/generic.v GENERIC_KEEP=$(ECO1_LAYOUT)/anchor_names.txt \
 	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')" \
 	  yosys -q -l $(ECO1_LAYOUT)/logs/generic.log -c scripts/generic_netlist.tcl > /dev/null
 
 # Nets of the released layout with the functions that the map taps
-	python3 scripts/eco_anchors.py $(ECO1_MAP) --names > $(ECO1_LAYOUT)/anchor_names.txt
 	python3 scripts/netlist_compare.py find $(ECO1_RELEASED)/6_final.v --target $(ECO1_LAYOUT)/generic.v \
 	  --nets-file $(ECO1_LAYOUT)/anchor_names.txt --json $(ECO1_LAYOUT)/anchors.json > $(ECO1_LAYOUT)/anchors_find.rpt
 	python3 scripts/eco_anchors.py $(ECO1_MAP) $(ECO1_LAYOUT)/anchors.json -o $(ECO1_LAYOUT)/anchors.txt
@@ -88,11 +89,12 @@ eco1-layout: eco1-synth
 	grep '^metal:' $(ECO1_LAYOUT)/logs/metal_edit.log
 
 # Every register's next state in the patched netlist against the ECO RTL's
-# netlist, the spare flop paired with status_dropped. Unused spare flops are
-# the only registers of one side.
-	flop=$$(awk '$$1 == "status_dropped" && $$3 == "D" { print $$2 }' $(ECO1_LAYOUT)/eco_map.rpt); \
+# netlist, each spare flop paired with the register that the map names
+# (eco_flops.txt). Unused spare flops are the only registers of one side.
+	pairs=$$(awk 'NF == 2 { printf " --pair %s=%s", $$1, $$2 }' $(ECO1_LAYOUT)/eco_flops.txt); \
+	  test -n "$$pairs" || { echo "eco1: no spare flop in $(ECO1_LAYOUT)/eco_flops.txt"; exit 1; }; \
 	  python3 scripts/netlist_compare.py registers $(ECO1_LAYOUT)/6_patched.v $(ECO1_LAYOUT)/1_synth.v \
-	    --pair $$flop=u_registers.status_dropped_reg --fail-on-difference > $(ECO1_LAYOUT)/eco_registers.rpt \
+	    $$pairs --fail-on-difference > $(ECO1_LAYOUT)/eco_registers.rpt \
 	  || (grep -E '^(differs|only|summary)' $(ECO1_LAYOUT)/eco_registers.rpt | head -20; exit 1)
 	grep '^summary' $(ECO1_LAYOUT)/eco_registers.rpt
 	@if grep '^unused' $(ECO1_LAYOUT)/eco_registers.rpt | grep -v -E '^unused +A only spare_g[0-9]+_flop '; then \

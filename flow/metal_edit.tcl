@@ -55,7 +55,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# The map: gate NAME KIND {PIN SOURCE ...}, flop NAME {D SOURCE}, move INST/PIN SOURCE,
+# The map: gate NAME KIND {PIN SOURCE ...}, flop NAME {D SOURCE} REGISTER, move INST/PIN SOURCE,
 # retie OLD_TIE NEW_TIE
 set gates {}
 set moves {}
@@ -63,8 +63,11 @@ set reties {}
 proc gate {name kind pins} {
   lappend ::gates [list $name $kind $pins]
 }
-proc flop {name pins} {
+# A flop names the ECO RTL's register that it becomes, for the register compare
+set flop_registers [dict create]
+proc flop {name pins register} {
   lappend ::gates [list $name flop $pins]
+  dict set ::flop_registers $name $register
 }
 proc move {pin source} {
   lappend ::moves [list $pin $source]
@@ -348,6 +351,13 @@ foreach entry $reties {
   }
 }
 close $report
+
+# Spare flops and the registers that they become: SPARE REGISTER, one a line
+set channel [open $eco_dir/eco_flops.txt w]
+dict for {name register} $flop_registers {
+  puts $channel "[[dict get $chosen $name] getName] $register"
+}
+close $channel
 
 # Changed nets lose their wires, and are listed for the router
 set changed {}

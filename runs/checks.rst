@@ -88,6 +88,15 @@ The checks that release 1.3 added, each run once on a bad input:
    * - ``scripts/eco_anchors.py``
      - a map that taps a net of no function in the layout
      - ``no_such_net same: no net of the layout has this function``, exit 1
+   * - ``scripts/generic_netlist.tcl`` with ``GENERIC_KEEP``
+     - a keep list naming ``u_ingest.discard`` while the ECO copy held the
+       unpatched RTL (two ECO makes had copied it at once, before the copy took a
+       lock)
+     - ``Assertion failed: selection contains 0 elements instead of the asserted
+       1: w:u_ingest.discard``, exit 1
+   * - the register compare's flop pairs in ``eco/eco1.mk`` (``eco_flops.txt``)
+     - an empty list of spare flops
+     - ``eco1: no spare flop in ...``, exit 1
    * - ``scripts/def_splice.py compare``
      - an allow list without one changed net; a held wire moved 36 nm; a filler
        moved one site

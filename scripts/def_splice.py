@@ -518,8 +518,10 @@ def boxes(arguments):
 def widen(arguments):
     """Routing blockages for the next round: each marker of the router's checker
     between a rerouted net and a held one, grown by the margin on its layer.
+    A marker among rerouted nets alone (a rerouted net against its own pin
+    access, say) is blocked the same way, since each of them is routed again.
     Exit 0 when no marker involves a rerouted net, 3 when blockages were added,
-    1 on a marker among rerouted nets alone or on the same place twice."""
+    1 on the same place twice."""
     names = set(read_net_list(arguments.nets))
     text = open(arguments.report).read()
     markers = re.findall(r"violation type: (.+?)\n\s*srcs:(.*?)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*"
@@ -544,9 +546,6 @@ def widen(arguments):
             continue
         held = [net for net in nets if net not in names]
         where = f"({x0}, {y0}) - ({x1}, {y1}) on {layer}"
-        if not held:
-            stuck.append(f"{kind.strip()} of {' '.join(nets)} at {where}")
-            continue
         box = (layer, str(round(float(x0) * units) - grow), str(round(float(y0) * units) - grow),
                str(round(float(x1) * units) + grow), str(round(float(y1) * units) + grow))
         if box in known:
@@ -555,7 +554,8 @@ def widen(arguments):
         if box in this_round:
             continue
         this_round.add(box)
-        added.append(" ".join(box) + f" # {kind.strip()}, {' '.join(rerouted)} against {' '.join(held)} at {where}")
+        against = " ".join(held) if held else "itself"
+        added.append(" ".join(box) + f" # {kind.strip()}, {' '.join(rerouted)} against {against} at {where}")
     for line in stuck:
         print(f"def_splice: widen: {line}")
     if stuck:

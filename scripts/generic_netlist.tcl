@@ -1,5 +1,6 @@
 # Generic gate netlist of the RTL for scripts/netlist_compare.py, run from the
-# repository root with TOP, RTL_FILES and GENERIC_NETLIST set
+# repository root with TOP, RTL_FILES and GENERIC_NETLIST set, and GENERIC_KEEP
+# if some wires must keep their names
 #
 # The registers are named as in flow/synth.tcl, so that they pair with the
 # flow's netlists by instance name. ABC is left out, so that the RTL wire
@@ -36,6 +37,20 @@ setattr -set keep 1 t:\$_*DFF* {%x:+[Q]} w:* %i
 setattr -set keep 1 t:\$_*DFF*
 flatten
 opt_clean
+
+# Wires named in GENERIC_KEEP (a file, one name a line) are kept through the
+# purges below, since a net with several names keeps only one of them there
+if {[info exists ::env(GENERIC_KEEP)]} {
+  set channel [open $::env(GENERIC_KEEP)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $names {
+    if {[catch {select -assert-count 1 w:$name}]} {
+      error "generic netlist: GENERIC_KEEP names $name, which is not one wire of the design"
+    }
+    setattr -set keep 1 w:$name
+  }
+}
 
 # Generic gates without ABC. Don't-care values are resolved as in the flow's
 # synthesis (opt -full folds multiplexers with an undefined input, setundef

@@ -2,7 +2,7 @@ ECO 1 testbench: STATUS.dropped in every exact STATUS expectation, the sequences
 dropped_sweep, and metal revision 1 required in CAPABILITY.
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -94,6 +94,42 @@
+@@ -94,6 +94,44 @@
  carry the value from before the reset, and SCRATCH must read zero afterwards. An
  access hit by ``ring_rst_n`` may end in its response or in none.
  
@@ -14,9 +14,9 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
 +the running segment, every tuple of the segment behind the one that ends it, and every
 +challenge beat that comes with no segment running, ahead of the segment's ECHO or behind
 +the beat that raised an error. Each exact STATUS expectation takes bit 8 from this
-+account, at the cycle in which the ring access is performed. A drop is timed by the
-+edge that takes the beat, which is exact while no segment runs. In a segment the bench
-+reads STATUS only long after a stale beat.
++account, at the cycle in which the ring access is performed. A drop sets the bit one
++cycle after the edge that takes the beat (``DROP_LATENCY``), which is exact while no
++segment runs. In a segment the bench reads STATUS only long after a stale beat.
 +
 +``+test=`` takes a list such as ``stale,dropped``, because sign-off allows twelve runs
 +and the bench already has twelve. The design files of ECO 1 chain ``dropped`` to
@@ -39,8 +39,10 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
 +   * - ``dropped_sweep``
 +     - A write of 1 to bit 8 with a single stale tuple, then a single stale challenge
 +       beat, dropped in each cycle from three before the write's cycle to three after
-+       it. The bit must stay set exactly when the beat is dropped in or after the
-+       write's cycle.
++       it. The drop sets the bit one cycle later, so the bit must stay set exactly when
++       the beat is dropped in the cycle before the write's or later (5 of the 7). Both
++       beats come with no segment running; a beat dropped ahead of ECHO, which sets the
++       bit through a register of its own, is not swept.
 +
  Fold latency and clock gates
  ----------------------------
@@ -113,17 +115,19 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
    function automatic bit file_exists(string path);
 --- a/tb/jamesonite_tb.sv
 +++ b/tb/jamesonite_tb.sv
-@@ -156,6 +156,78 @@
+@@ -156,6 +156,80 @@
      end
    end
  
 +  // Dropped beats, the bench's own account of STATUS.dropped
-+  // A drop is timed by the clk edge that takes the beat, and cycle n starts with edge n.
++  // A drop sets the bit one cycle after the clk edge that takes the beat (DROP_LATENCY),
++  // and the account holds the cycle in which the bit is set. Cycle n starts with edge n.
 +  // That is exact while no segment runs, when the engine pops one beat a cycle. In a
 +  // segment a stale beat can wait behind the segment's own, so STATUS is read only long
 +  // after one. A ring access is performed in the cycle that starts two edges after the
 +  // first one that follows the node taking the request (the synchronizer's two flops,
 +  // then the command register).
++  localparam int DROP_LATENCY = 1;
 +  longint drop_cycles[$];
 +  longint last_drop_cycle = -1;
 +  bit dropped_read = 0;
@@ -142,7 +146,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
 +  endfunction
 +
 +  function automatic void record_drop();
-+    last_drop_cycle = edge_at($realtime + clk_period / 4.0);
++    last_drop_cycle = edge_at($realtime + clk_period / 4.0) + DROP_LATENCY;
 +    drop_cycles.push_back(last_drop_cycle);
 +  endfunction
 +
@@ -183,7 +187,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
 +  end
 +
 +  // rst_n clears the bit
-+  always @(posedge rst_n) clear_drops(edge_at($realtime) + 1);
++  always @(posedge rst_n) clear_drops(edge_at($realtime) + 1 + DROP_LATENCY);
 +
 +  function automatic logic [31:0] with_dropped(logic [31:0] status);
 +    return status | (32'(dropped_read) << STATUS_DROPPED);
@@ -192,7 +196,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
    // Test sequences. They sit in a class so that the simulator compiles each of them once
    // instead of expanding them at every call.
    class bench_sequences;
-@@ -195,21 +267,26 @@
+@@ -195,21 +269,26 @@
      // Register access helpers
      task read_register(input logic [7:0] address, output logic [31:0] data);
        u_ring.read(address, data);
@@ -220,7 +224,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
      endtask
  
      // Waits for the engine to get as far as a count of tuples taken, proof beats or round
-@@ -250,6 +327,11 @@
+@@ -250,6 +329,11 @@
        logic [31:0] status;
  
        u_transcript.begin_segment(segment_case);
@@ -232,7 +236,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        write_register(REG_START, segment_case.start);
        start_inject_time = u_ring.inject_time;
        start_response_time = u_ring.response_time;
-@@ -310,8 +392,9 @@
+@@ -310,8 +394,9 @@
        real highest;
  
        idle_status(status);
@@ -244,7 +248,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        expect_register(REG_SEGMENT, {8'd0, segment_case.start[23:0]}, {segment_case.name, " SEGMENT"});
        expect_register(REG_TUPLES, 32'd1024, {segment_case.name, " TUPLES"});
  
-@@ -331,6 +414,7 @@
+@@ -331,6 +416,7 @@
        logic [31:0] expected = {24'd0, 4'(segment_case.error_code), 4'b0100};
  
        idle_status(status);
@@ -252,7 +256,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        check(status === expected, $sformatf("%s: STATUS %h after ABORT, expected %h (error code %0d)",
                                             segment_case.name, status, expected, segment_case.error_code));
        expect_register(REG_SEGMENT, {8'd0, segment_case.start[23:0]}, {segment_case.name, " SEGMENT"});
-@@ -448,8 +532,8 @@
+@@ -448,8 +534,8 @@
        // Edge values, started in the ring cycle after DONE is taken
        start_segment(edges);
        read_register(REG_STATUS, status);
@@ -263,7 +267,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        expect_register(REG_SEGMENT, {8'd0, edges.start[23:0]}, "SEGMENT of the edges segment");
        write_register(REG_STATUS, 32'h2);
        wait_segment_end(edges);
-@@ -457,8 +541,8 @@
+@@ -457,8 +543,8 @@
        // Third START in the ring cycle after DONE is taken
        start_segment(second);
        read_register(REG_STATUS, status);
@@ -274,7 +278,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        expect_register(REG_SEGMENT, {8'd0, second.start[23:0]}, "SEGMENT of the third segment");
        write_register(REG_STATUS, 32'h2);
  
-@@ -492,8 +576,8 @@
+@@ -492,8 +578,8 @@
        read_register(REG_STATUS, status);
        check(u_ring.first_inject_time - released <= ring_period,
              $sformatf("%s: access sent %0.2f ns after rst_n rose", what, u_ring.first_inject_time - released));
@@ -285,7 +289,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        expect_register(REG_SCRATCH, 32'd0, {what, ": SCRATCH cleared by rst_n"});
        wait_drained({what, ": stale flood"}, u_tuples.queued() + 64,
                     u_transcript.queued() + u_transcript.pending_cycles() + 64);
-@@ -785,7 +869,8 @@
+@@ -785,7 +871,8 @@
        wait_progress("beats", 20);
        write_register(REG_START, workload.start);
        read_register(REG_STATUS, status);
@@ -295,7 +299,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
        expect_register(REG_SEGMENT, {8'd0, second.start[23:0]}, "SEGMENT unchanged by the ignored START");
        wait_segment_end(second);
        u_transcript.end_segment();
-@@ -949,6 +1034,161 @@
+@@ -949,6 +1036,163 @@
        run_segment(second);
      endtask
  
@@ -396,8 +400,10 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
 +    endtask
 +
 +    // A write of 1 to STATUS.dropped with a single stale beat dropped in each cycle from
-+    // three before the write's cycle to three after it. The bit must stay set exactly when
-+    // the beat is dropped in or after the write's cycle.
++    // three before the write's cycle to three after it. The drop sets the bit
++    // DROP_LATENCY cycles later, and the bit must stay set exactly when it is set in or
++    // after the write's cycle: for a beat dropped DROP_LATENCY cycles before the write
++    // or later.
 +    task run_dropped_sweep();
 +      int tuple_gap = u_tuples.gap_percent;
 +      int challenge_gap = u_transcript.gap_percent;
@@ -439,11 +445,11 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
 +          if (u_ring.busy_count != 0) fail("STATUS write answered busy while the core is idle");
 +
 +          read_register(REG_STATUS, status);
-+          if (last_drop_cycle != target || status[STATUS_DROPPED] !== (offset >= 0)
-+              || dropped_read != (offset >= 0))
++          if (last_drop_cycle != target + DROP_LATENCY || status[STATUS_DROPPED] !== (offset >= -DROP_LATENCY)
++              || dropped_read != (offset >= -DROP_LATENCY))
 +            fail($sformatf("%s dropped %0d cycles after a write of bit 8 (planned %0d): STATUS %h",
-+                           choose(kind == 0, "tuple", "challenge beat"), last_drop_cycle - performed, offset,
-+                           status));
++                           choose(kind == 0, "tuple", "challenge beat"), last_drop_cycle - DROP_LATENCY - performed,
++                           offset, status));
 +          if (status[STATUS_DROPPED]) set_count++;
 +        end
 +        check(failures == failures_before,
@@ -457,7 +463,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
      task run_registers();
        logic [31:0] original;
        logic [31:0] pattern;
-@@ -1037,6 +1277,8 @@
+@@ -1037,6 +1281,8 @@
      logic [31:0] capability;
      int node;
      bit minimum;
@@ -466,7 +472,7 @@ dropped_sweep, and metal revision 1 required in CAPABILITY.
      bench_sequences sequences = new();
  
      void'($value$plusargs("test=%s", test));
-@@ -1067,22 +1309,39 @@
+@@ -1067,22 +1313,39 @@
      revision = choose(capability[7:4] == 4'd1, "drop", "base");
      check(capability[31:16] == 16'h4a47 && capability[7:4] <= 4'd1 && lanes >= 1,
            $sformatf("CAPABILITY %h: %0d lanes, %s revision", capability, lanes, revision));

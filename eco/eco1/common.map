@@ -6,36 +6,49 @@
 # the net on a pin of the released layout, low and high the spare group's ties,
 # and a bare name another gate of the map.
 
-# Challenge beat flushed in drop mode (beat_flushed)
-gate beat_flushed nor2 {A ~u_challenge.buffer.out_valid B =beat_valid}
+# STATUS.dropped is set one cycle after each drop: drop_seen registers this
+# cycle's drops, and echo_pending a beat offered in TAKE_ECHO, which is dropped
+# unless the state has moved on to TAKE_ALPHA in the next cycle. A spare flop
+# has only QN, so each flop's name as a source is its register inverted (QN,
+# also its scan link to the next flop).
 
-# Not the first cycle of ABORT (!abort_flush)
-gate aborting inv {A ~u_sequencer.aborting}
-gate flush_counted nand2 {A aborting B ~u_sequencer.source_own}
-
-# Waiting for ECHO (state 2) with a beat (echo_waiting)
-gate state_low nand2 {A pin:u_sequencer.state[0]_reg/QN B pin:u_sequencer.state[2]_reg/QN}
+# State decode from the state register's QN pins (bits 1 to 4, bits 0 and 2)
 gate state_high nand2 {A pin:u_sequencer.state[3]_reg/QN B pin:u_sequencer.state[4]_reg/QN}
+gate state_middle nand2 {A pin:u_sequencer.state[1]_reg/QN B pin:u_sequencer.state[2]_reg/QN}
+gate state_low nand2 {A pin:u_sequencer.state[0]_reg/QN B pin:u_sequencer.state[2]_reg/QN}
+
+# Challenge beat flushed and counted (challenge_flushed): the buffer holds a
+# beat, and the state is IDLE or SEND_START (bits 4 to 1 clear), or ABORT past
+# its first cycle (source_own)
+gate idle_or_start nor2 {A state_middle B state_high}
+gate abort_counted nor2 {A ~u_sequencer.aborting B ~u_sequencer.source_own}
+gate flush_none aoi22 {A1 idle_or_start A2 =u_challenge.buffer.out_valid B1 abort_counted B2 =u_challenge.buffer.out_valid}
+
+# drop_seen: any drop in this cycle, out of reset (tuple_kept, low when a
+# tuple is dropped, comes from the revision's map)
+gate seen_next aoi22 {A1 tuple_kept A2 flush_none B1 ~logic_rst_n B2 high}
+flop drop_seen {D seen_next} u_registers.drop_seen_reg
+
+# echo_pending: state TAKE_ECHO (2) with a beat in the buffer, out of reset
 gate state_zeros nor2 {A state_low B state_high}
-gate echo_beat nand2 {A state_zeros B =beat_valid}
+gate echo_beat nand2 {A state_zeros B =u_challenge.buffer.out_valid}
 gate echo_waiting nor2 {A echo_beat B pin:u_sequencer.state[1]_reg/QN}
+gate pending_next ao22 {A1 echo_waiting A2 =logic_rst_n B1 low B2 low}
+flop echo_pending {D pending_next} u_sequencer.echo_pending_reg
 
-# Not taken as the ECHO (!echo_taken): in state 2 the state register's next
-# value is TAKE_ALPHA (3) exactly when bit 0 is set and bit 4 clear, since
-# ABORT (23) sets both and reset and staying clear both
-gate next_not_abort inv {A pin:u_sequencer.state[4]_reg/D}
-gate echo_not_taken nand2 {A pin:u_sequencer.state[0]_reg/D B next_not_abort}
+# The state one cycle later is TAKE_ECHO, TAKE_ALPHA or ABORT: TAKE_ALPHA is
+# bit 0 set with bits 3 and 4 clear
+gate alpha_now nor2 {A pin:u_sequencer.state[0]_reg/QN B state_high}
 
-# No challenge beat dropped, then any beat dropped (drop_event)
-gate challenge_kept aoi22 {A1 beat_flushed A2 flush_counted B1 echo_waiting B2 echo_not_taken}
-gate drop_event nand2 {A tuple_kept B challenge_kept}
+# Set: drop_seen, or echo_pending without TAKE_ALPHA
+gate set_bit oai22 {A1 drop_seen A2 low B1 echo_pending B2 alpha_now}
 
-# STATUS.dropped: set by a drop, else cleared by a STATUS write with bit 8,
-# and cleared by reset. The flop's QN (its scan link) is the bit inverted.
+# STATUS.dropped: set, else cleared by a STATUS write with bit 8, and cleared
+# by reset
 gate clear nor2 {A ~u_registers.status_write B pin:u_registers.command_wdata[8]_reg/QN}
 gate kept nor2 {A status_dropped B clear}
-gate dropped_next ao22 {A1 =logic_rst_n A2 drop_event B1 =logic_rst_n B2 kept}
-flop status_dropped {D dropped_next}
+gate dropped_next ao22 {A1 =logic_rst_n A2 set_bit B1 =logic_rst_n B2 kept}
+flop status_dropped {D dropped_next} u_registers.status_dropped_reg
 
 # STATUS read: perform_read with address 2, and bit 8 ORed into the read
 # data register's next value

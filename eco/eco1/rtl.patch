@@ -49,16 +49,17 @@ patch, which changes the line above it.
    assign beat_kind = buffered_data[127:125];
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -21,6 +21,8 @@
+@@ -21,6 +21,9 @@
  
    // Challenge link
    output logic         challenge_drop,
 +  input  logic         beat_flushed,
-+  output logic         challenge_dropped,
++  output logic         challenge_flushed,
++  output logic         echo_dropped,
    input  logic         beat_valid,
    output logic         beat_ready,
    input  logic [2:0]   beat_kind,
-@@ -647,6 +649,23 @@
+@@ -647,6 +650,32 @@
    assign tuple_restart = accept;
    assign busy = state != IDLE;
  
@@ -66,33 +67,43 @@ patch, which changes the line above it.
 +  // The flush in the first cycle of ABORT is not counted. The head beat is then the one
 +  // that raised the error, or after a tuple error mostly one that the segment has already
 +  // taken (GAMMA during ingest). source_own is low in that cycle only.
-+  // A beat taken while the engine waits for ECHO is dropped unless the state
-+  // register moves on with it, under the same condition as the register's own.
++  // A beat offered while the engine waits for ECHO is registered (echo_pending), and is
++  // dropped unless the state has moved on to TAKE_ALPHA in the next cycle. The state can
++  // then only be TAKE_ECHO, TAKE_ALPHA or ABORT, which bits 0, 3 and 4 tell apart.
++  // The 124-bit ECHO compare is thus not needed on its own, and STATUS.dropped is set
++  // one cycle after every drop (register_file.sv).
 +  logic aborting;
 +  logic abort_flush;
-+  logic echo_waiting;
-+  logic echo_taken;
++  logic echo_pending;
 +
 +  assign aborting = state == ABORT;
 +  assign abort_flush = aborting && !source_own;
-+  assign echo_waiting = state == TAKE_ECHO && beat_valid;
-+  assign echo_taken = rst_n && !error_now && echo_match;
-+  assign challenge_dropped = (beat_flushed && !abort_flush) || (echo_waiting && !echo_taken);
++  assign challenge_flushed = beat_flushed && !abort_flush;
++  assign echo_dropped = echo_pending && !(state[0] && !state[3] && !state[4]);
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      echo_pending <= 1'b0;
++    end else begin
++      echo_pending <= state == TAKE_ECHO && beat_valid;
++    end
++  end
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        state <= IDLE;
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -25,6 +25,7 @@
+@@ -25,6 +25,8 @@
    input  logic        error_event,
    input  logic [3:0]  error_code,
    input  logic        tuple_event,
 +  input  logic        drop_event,
++  input  logic        echo_dropped,
    output logic [15:0] segment,
    output logic [7:0]  epoch
  );
-@@ -111,6 +112,7 @@
+@@ -111,6 +113,7 @@
    logic perform_read;
    logic start_taken;
    logic start_refused;
@@ -100,7 +111,7 @@ patch, which changes the line above it.
    logic status_write;
    logic scratch_write;
  
-@@ -121,7 +123,8 @@
+@@ -121,7 +124,8 @@
    assign start_epoch = command_wdata[23:16];
    assign start_taken = start_valid && start_accept;
    assign start_refused = start_valid && !start_accept;
@@ -110,28 +121,33 @@ patch, which changes the line above it.
    assign scratch_write = perform_write && (command_addr == REG_SCRATCH);
  
    // Segment
-@@ -173,6 +176,7 @@
+@@ -173,6 +177,8 @@
    logic       status_error;
    logic       status_start_ignored;
    logic [3:0] status_code;
 +  logic       status_dropped;
++  logic       drop_seen;
  
    always_ff @(posedge clk) begin
      if (!logic_rst_n) begin
-@@ -180,6 +184,7 @@
+@@ -180,6 +186,8 @@
        status_error <= 1'b0;
        status_start_ignored <= 1'b0;
        status_code <= 4'd0;
 +      status_dropped <= 1'b0;
++      drop_seen <= 1'b0;
      end else begin
        if (done_event) begin
          status_done <= 1'b1;
-@@ -200,6 +205,12 @@
+@@ -200,6 +208,15 @@
        end else if (status_write && command_wdata[3]) begin
          status_start_ignored <= 1'b0;
        end
 +
-+      if (drop_event) begin
++      // A drop sets the bit one cycle later: drop_seen for this cycle's drops, and
++      // echo_dropped for the beat that the last cycle offered in TAKE_ECHO
++      drop_seen <= drop_event;
++      if (drop_seen || echo_dropped) begin
 +        status_dropped <= 1'b1;
 +      end else if (status_write && command_wdata[8]) begin
 +        status_dropped <= 1'b0;
@@ -139,7 +155,7 @@ patch, which changes the line above it.
      end
    end
  
-@@ -220,7 +231,7 @@
+@@ -220,7 +237,7 @@
    always_comb begin
      case (command_addr)
        REG_CAPABILITY: read_value = capability;
@@ -150,31 +166,33 @@ patch, which changes the line above it.
        REG_TUPLES: read_value = tuples;
 --- a/rtl/jamesonite.sv
 +++ b/rtl/jamesonite.sv
-@@ -58,6 +58,7 @@
+@@ -58,6 +58,8 @@
    logic error_event;
    logic [3:0] error_code;
    logic tuple_event;
 +  logic drop_event;
++  logic echo_dropped;
    logic [15:0] segment;
    logic [7:0] epoch;
  
-@@ -98,12 +99,15 @@
+@@ -98,12 +100,16 @@
      .error_event(error_event),
      .error_code(error_code),
      .tuple_event(tuple_event),
 +    .drop_event(drop_event),
++    .echo_dropped(echo_dropped),
      .segment(segment),
      .epoch(epoch)
    );
  
    // Transcript links
    logic challenge_drop;
-+  logic challenge_dropped;
++  logic challenge_flushed;
 +  logic beat_flushed;
    logic beat_valid;
    logic beat_ready;
    logic [2:0] beat_kind;
-@@ -125,6 +129,7 @@
+@@ -125,6 +131,7 @@
      .drop(challenge_drop),
      .beat_valid(beat_valid),
      .beat_ready(beat_ready),
@@ -182,7 +200,7 @@ patch, which changes the line above it.
      .beat_kind(beat_kind),
      .beat_parity(beat_parity),
      .beat_value(beat_value),
-@@ -148,6 +153,7 @@
+@@ -148,6 +155,7 @@
    logic tuple_block;
    logic tuple_drop;
    logic tuple_restart;
@@ -190,7 +208,7 @@ patch, which changes the line above it.
    logic tuple_error;
    logic [3:0] tuple_error_code;
    logic tuple_full;
-@@ -175,6 +181,7 @@
+@@ -175,6 +183,7 @@
      .error_valid(tuple_error),
      .error_code(tuple_error_code),
      .tuple_event(tuple_event),
@@ -198,21 +216,23 @@ patch, which changes the line above it.
      .full(tuple_full),
      .cand_valid(ingest_valid),
      .cand_write_sram(ingest_write_sram),
-@@ -303,6 +310,8 @@
+@@ -303,6 +312,9 @@
      .error_event(error_event),
      .error_code(error_code),
      .challenge_drop(challenge_drop),
 +    .beat_flushed(beat_flushed),
-+    .challenge_dropped(challenge_dropped),
++    .challenge_flushed(challenge_flushed),
++    .echo_dropped(echo_dropped),
      .beat_valid(beat_valid),
      .beat_ready(beat_ready),
      .beat_kind(beat_kind),
-@@ -384,6 +393,9 @@
+@@ -384,6 +396,10 @@
      .datapath_enable(datapath_enable)
    );
  
-+  // Beats accepted and dropped, into STATUS.dropped
-+  assign drop_event = tuple_dropped || challenge_dropped;
++  // Beats accepted and dropped in this cycle, into STATUS.dropped (the beats offered
++  // in TAKE_ECHO follow a cycle later as echo_dropped)
++  assign drop_event = tuple_dropped || challenge_flushed;
 +
    // Corner datapath and multiplier array, clocked while a segment runs or drains
    logic datapath_clk;
