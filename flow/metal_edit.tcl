@@ -55,13 +55,21 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# The map: gate NAME KIND {PIN SOURCE ...}, flop NAME {D SOURCE} REGISTER, move INST/PIN SOURCE,
+# The map: gate NAME KIND {PIN SOURCE ...} ?near?, flop NAME {D SOURCE} REGISTER, move INST/PIN SOURCE,
 # retie OLD_TIE NEW_TIE
 set gates {}
 set moves {}
 set reties {}
-proc gate {name kind pins} {
+# A gate marked near sits by the cells that drive its inputs, whatever it
+# drives: a tap of a register pin then adds only a short wire to that pin.
+set near_gates {}
+proc gate {name kind pins {placement ""}} {
   lappend ::gates [list $name $kind $pins]
+  if {$placement eq "near"} {
+    lappend ::near_gates $name
+  } elseif {$placement ne ""} {
+    error "metal: gate $name: unknown placement '$placement'"
+  }
 }
 # A flop names the ECO RTL's register that it becomes, for the register compare
 set flop_registers [dict create]
@@ -157,6 +165,7 @@ foreach entry $moves {
 set position [dict create]
 proc known_points {name} {
   set points {}
+  set near [expr {$name in $::near_gates}]
   foreach entry $::gates {
     lassign $entry gate_name kind pins
     foreach {pin source} $pins {
@@ -165,6 +174,9 @@ proc known_points {name} {
         if {$driver ne "NULL"} {
           lappend points [inst_centre [$driver getInst]]
         }
+      }
+      if {$near} {
+        continue
       }
       if {$gate_name eq $name && [dict exists $::position $source]} {
         lappend points [dict get $::position $source]
@@ -176,7 +188,7 @@ proc known_points {name} {
   }
   foreach entry $::moves {
     lassign $entry pin source
-    if {$source eq $name} {
+    if {$source eq $name && !$near} {
       lappend points [inst_centre [[find_iterm $pin] getInst]]
     }
   }
@@ -199,9 +211,20 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-# Spares: the flop first, then the gates in map order, each the nearest free one
+# Spares: the flops first, then the gates marked near, then the other gates, each
+# in map order and the nearest free one
 set chosen [dict create]
-set order [concat [lsearch -all -inline -index 1 $gates flop] [lsearch -all -inline -not -index 1 $gates flop]]
+set order [lsearch -all -inline -index 1 $gates flop]
+foreach entry $gates {
+  if {[lindex $entry 0] in $near_gates} {
+    lappend order $entry
+  }
+}
+foreach entry $gates {
+  if {[lindex $entry 1] ne "flop" && [lindex $entry 0] ni $near_gates} {
+    lappend order $entry
+  }
+}
 foreach entry $order {
   lassign $entry name kind pins
   if {![dict exists $position $name]} {

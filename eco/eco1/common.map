@@ -1,10 +1,13 @@
 # ECO 1 in spare cells: the challenge side, STATUS.dropped and metal revision 1,
-# common to both revisions. Read by flow/metal_edit.tcl after the revision's own
-# map, which defines tuple_kept (low when a tuple is dropped).
+# common to both revisions. Each revision's map sources it first and then
+# defines tuple_kept (low when a tuple is dropped).
 # Sources: =NAME and ~NAME are nets of the released layout with the function of
 # the ECO RTL's net NAME or of its complement (scripts/eco_anchors.py), pin:PATH
 # the net on a pin of the released layout, low and high the spare group's ties,
-# and a bare name another gate of the map.
+# and a bare name another gate of the map. A gate marked near takes the spare
+# nearest to the cells that drive its inputs from the layout, and is chosen
+# before the others (flow/metal_edit.tcl); the others sit at the centre of
+# everything they join.
 
 # STATUS.dropped is set one cycle after each drop: drop_seen registers this
 # cycle's drops, and echo_pending a beat offered in TAKE_ECHO, which is dropped
@@ -12,33 +15,38 @@
 # has only QN, so each flop's name as a source is its register inverted (QN,
 # also its scan link to the next flop).
 
-# State decode from the state register's QN pins (bits 1 to 4, bits 0 and 2)
-gate state_high nand2 {A pin:u_sequencer.state[3]_reg/QN B pin:u_sequencer.state[4]_reg/QN}
-gate state_middle nand2 {A pin:u_sequencer.state[1]_reg/QN B pin:u_sequencer.state[2]_reg/QN}
-gate state_low nand2 {A pin:u_sequencer.state[0]_reg/QN B pin:u_sequencer.state[2]_reg/QN}
+# State decode from the state register's QN pins (bits 3 and 4, 1 and 2, 0 and
+# 2). The gates that tap the state register sit by it (near), since its QN pins
+# start the sequencer's critical paths: a tap wire to a farther group cost one
+# of them 20 ps. state_low is an OAI22 with its second inputs low, a NAND2, so
+# that the nearest group's two NAND2s and its OAI22 take the three.
+gate state_high nand2 {A pin:u_sequencer.state[3]_reg/QN B pin:u_sequencer.state[4]_reg/QN} near
+gate state_middle nand2 {A pin:u_sequencer.state[1]_reg/QN B pin:u_sequencer.state[2]_reg/QN} near
+gate state_low oai22 {A1 pin:u_sequencer.state[0]_reg/QN A2 low B1 pin:u_sequencer.state[2]_reg/QN B2 low} near
+# echo_waiting: state TAKE_ECHO (2) with a beat in the buffer (echo_beat below)
+gate echo_waiting nor2 {A echo_beat B pin:u_sequencer.state[1]_reg/QN} near
+# alpha_now: TAKE_ALPHA, bit 0 set with bits 3 and 4 clear. One cycle after a
+# beat offered in TAKE_ECHO the state is TAKE_ECHO, TAKE_ALPHA or ABORT, and this
+# tells them apart.
+gate alpha_now nor2 {A pin:u_sequencer.state[0]_reg/QN B state_high} near
 
 # Challenge beat flushed and counted (challenge_flushed): the buffer holds a
 # beat, and the state is IDLE or SEND_START (bits 4 to 1 clear), or ABORT past
 # its first cycle (source_own)
 gate idle_or_start nor2 {A state_middle B state_high}
-gate abort_counted nor2 {A ~u_sequencer.aborting B ~u_sequencer.source_own}
-gate flush_none aoi22 {A1 idle_or_start A2 =u_challenge.buffer.out_valid B1 abort_counted B2 =u_challenge.buffer.out_valid}
+gate abort_counted nor2 {A ~u_sequencer.aborting B ~u_sequencer.source_own} near
+gate flush_none aoi22 {A1 idle_or_start A2 =u_challenge.buffer.out_valid B1 abort_counted B2 =u_challenge.buffer.out_valid} near
 
 # drop_seen: any drop in this cycle, out of reset (tuple_kept, low when a
 # tuple is dropped, comes from the revision's map)
 gate seen_next aoi22 {A1 tuple_kept A2 flush_none B1 ~logic_rst_n B2 high}
 flop drop_seen {D seen_next} u_registers.drop_seen_reg
 
-# echo_pending: state TAKE_ECHO (2) with a beat in the buffer, out of reset
+# echo_pending: echo_waiting out of reset
 gate state_zeros nor2 {A state_low B state_high}
-gate echo_beat nand2 {A state_zeros B =u_challenge.buffer.out_valid}
-gate echo_waiting nor2 {A echo_beat B pin:u_sequencer.state[1]_reg/QN}
+gate echo_beat nand2 {A state_zeros B =u_challenge.buffer.out_valid} near
 gate pending_next ao22 {A1 echo_waiting A2 =logic_rst_n B1 low B2 low}
 flop echo_pending {D pending_next} u_sequencer.echo_pending_reg
-
-# The state one cycle later is TAKE_ECHO, TAKE_ALPHA or ABORT: TAKE_ALPHA is
-# bit 0 set with bits 3 and 4 clear
-gate alpha_now nor2 {A pin:u_sequencer.state[0]_reg/QN B state_high}
 
 # Set: drop_seen, or echo_pending without TAKE_ALPHA
 gate set_bit oai22 {A1 drop_seen A2 low B1 echo_pending B2 alpha_now}
