@@ -297,8 +297,10 @@ before work began. Its serious findings follow.
        streamed with LEFs found from that folder.
      - The ECO report counts the rerouted nets, sign-off's ``frozen`` (base layers)
        passes, and a layer-by-layer GDS comparison lists the changed masks.
-     - open: in ``eco1-1`` the router left corner spacing against held
-       wires unchecked, and the route needs rounds around its checker's markers
+     - open: the router leaves corner spacing against held wires unchecked,
+       and the route needs rounds around its checker's markers (5 to 10 in
+       ``eco1-1`` and ``eco1-2``, 0.12 to 0.14% of nets routed, ``frozen``
+       passing); the release run is to come
    * - R4
      - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and the scan
        reorder reconnects SI on every scan flop. Without ``dont_touch``, the closure

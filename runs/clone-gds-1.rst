@@ -1,5 +1,5 @@
 clone-gds-1: both base layers' GDS from checkouts at paths of other lengths
-=========================================================================
+===========================================================================
 
 Release 1.2 compared the netlist and DEF of two builds, but not their GDS. This
 run compares the final layouts of both revisions built in two checkouts whose
