@@ -1459,8 +1459,8 @@ drop's has ``accept`` and the skid buffer's ``main_free`` instead.
 
    * - part
      - spare cells
-   * - state decode (bits 1 to 4, 0 and 2, 3 and 4)
-     - 3 NAND2
+   * - state decode (bits 3 and 4, 1 and 2, 0 and 2), beside the state register
+     - 2 NAND2, 1 OAI22 used as a NAND2
    * - a challenge beat flushed in IDLE or SEND_START, or in ABORT after its first cycle
      - 2 NOR2, 1 AOI22
    * - a tuple popped and not taken
@@ -1471,7 +1471,7 @@ drop's has ``accept`` and the skid buffer's ``main_free`` instead.
      - 1 NAND2, 2 NOR2, 1 AO22, a scan flop
    * - the sticky bit: set, clear and reset
      - 1 NOR2 (TAKE_ALPHA), 1 OAI22, 2 NOR2, 1 AO22, a scan flop
-   * - STATUS read of bit 8
+   * - STATUS read of bit 8 (address 2 and the bit, then ``perform_read`` in the AO22)
      - 5 NAND2, 3 NOR2, 1 inverter, 1 AO22
    * - CAPABILITY bits 11:8 = 1
      - bit 8's loads move to ``spare_revision_tiehi``

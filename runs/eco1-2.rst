@@ -146,6 +146,10 @@ marked ``near`` too. On both revisions the five went to ``spare_g01``.
        row for the ECO layouts yet
      - 28 pass; ``slack`` fails on one endpoint, and ``record`` as on the base
 
+``scripts/gds_compare.py`` against the released GDS, with every layer up to the
+first cut and the M8/M9 grid held equal, passed on both: the base's ECO changes
+M1 to M6 and V1 to V5 (11 masks), the drop's M1 to M7 and V1 to V6 (13).
+
 On both, ``frozen`` finds no change of the base layers, the clock tree, the ports,
 pins, pin order or outline, and no cell removed, resized or moved. Its figure
 ``cells_added`` reads 3: sign-off counts only cells with a connected pin, and the
@@ -167,5 +171,13 @@ AO22 that ORs the bit into the register's next value), and the address decode,
 which starts from the command register's QN pins at the start of the cycle,
 takes the rest; its first gates sit beside those pins (``near``). The
 ``dropped`` inverter goes, since the decode's last NOR2 takes the flop's QN as
-it is. The cell count is the same. Both ECOs are being built again from the same
-databases; until their sign-off, ECO 1 is open.
+it is. The cell count is the same. At commit b3946ed plus this map (committed next),
+``make eco1-layout`` held both patched netlists to the ECO RTL's again:
+
+.. code-block:: text
+
+   summary      18943 functions compared, 0 differences, 44 unused registers, ...   (base)
+   summary      20310 functions compared, 0 differences, 44 unused registers, ...   (drop)
+
+Their metal routes had started when this record was written; their route,
+timing and sign-off are not recorded here, and until they are, ECO 1 is open.

@@ -58,18 +58,23 @@ gate kept nor2 {A status_dropped B clear}
 gate dropped_next ao22 {A1 =logic_rst_n A2 set_bit B1 =logic_rst_n B2 kept}
 flop status_dropped {D dropped_next} u_registers.status_dropped_reg
 
-# STATUS read: perform_read with address 2, and bit 8 ORed into the read
-# data register's next value
-gate address_high nand2 {A pin:u_registers.command_addr[7]_reg/QN B pin:u_registers.command_addr[6]_reg/QN}
-gate address_middle nand2 {A pin:u_registers.command_addr[5]_reg/QN B pin:u_registers.command_addr[4]_reg/QN}
-gate address_low nand2 {A pin:u_registers.command_addr[3]_reg/QN B pin:u_registers.command_addr[2]_reg/QN}
-gate read_even nand2 {A pin:u_registers.command_addr[0]_reg/QN B =u_registers.perform_read}
+# STATUS read: address 2 and the bit, ANDed with perform_read in the last gate
+# and ORed into the read data register's next value. perform_read comes late
+# in the cycle, so it passes one gate; the address decode starts from the
+# command register's QN pins, beside which its first gates sit (near). A first
+# build that took perform_read into the decode's first gate missed setup at
+# sign-off by 11.5 ps on the drop (run eco1-2). The flop's QN is the bit
+# inverted, so the decode's last NOR2 takes it as it is.
+gate address_high nand2 {A pin:u_registers.command_addr[7]_reg/QN B pin:u_registers.command_addr[6]_reg/QN} near
+gate address_middle nand2 {A pin:u_registers.command_addr[5]_reg/QN B pin:u_registers.command_addr[4]_reg/QN} near
+gate address_low nand2 {A pin:u_registers.command_addr[3]_reg/QN B pin:u_registers.command_addr[2]_reg/QN} near
+gate address_one inv {A pin:u_registers.command_addr[1]_reg/QN} near
+gate odd_n nand2 {A address_one B pin:u_registers.command_addr[0]_reg/QN}
 gate upper_zero nor2 {A address_high B address_middle}
-gate lower_zero nor2 {A address_low B read_even}
-gate status_read_n nand2 {A upper_zero B lower_zero}
-gate status_read nor2 {A status_read_n B pin:u_registers.command_addr[1]_reg/QN}
-gate dropped inv {A status_dropped}
-gate read_bit ao22 {A1 status_read A2 dropped B1 pin:cross_rdata[8]_reg/D B2 high}
+gate lower_two nor2 {A address_low B odd_n}
+gate address_two_n nand2 {A upper_zero B lower_two}
+gate dropped_read nor2 {A address_two_n B status_dropped}
+gate read_bit ao22 {A1 =u_registers.perform_read A2 dropped_read B1 pin:cross_rdata[8]_reg/D B2 high}
 move cross_rdata[8]_reg/D read_bit
 
 # CAPABILITY bits 11:8 read 1: bit 8's loads move to the tie-high beside the field
