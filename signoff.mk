@@ -12,7 +12,7 @@ OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
 # drop's flow into the base's folder, so each flow make starts without them.
 FLOW_MAKE = env -u OUT_DIR -u RTL_FILES $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
 
-.PHONY: signoff signoff-build signoff-build-base signoff-build-drop signoff-check
+.PHONY: signoff signoff-build signoff-build-base signoff-build-drop signoff-check signoff-own signoff-own-steps signoff-verdict
 
 # The manifests name the make command, RELEASE=1 included
 signoff:
@@ -88,7 +88,18 @@ signoff-check:
 	    > $(OWN_OUT)/signoff_$$name.log 2>&1; echo "signoff_$$name $$? $$(tail -1 $(OWN_OUT)/signoff_$$name.log)" >> $(OWN_RESULTS); } & \
 	done; \
 	wait
+	$(MAKE) signoff-own-steps
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_RESULT_COUNT=52
 
+# The project's own checks alone, on the sign-off runs already in SIGNOFF_OUT
+# (a development aid: make signoff runs them within signoff-check)
+signoff-own:
+	rm -rf $(OWN_OUT)
+	mkdir -p $(OWN_OUT)
+	$(MAKE) signoff-own-steps
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_RESULT_COUNT=48
+
+signoff-own-steps:
 # Worst setup and hold paths of the functional mode, for the run record
 	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/jamesonite $(SIGNOFF_OUT)/jamesonite_drop \
 	  $(SIGNOFF_OUT)/jamesonite_eco1 $(SIGNOFF_OUT)/jamesonite_drop_eco1 \
@@ -150,8 +161,8 @@ signoff-check:
 # Hand-off views against the final layout, and the two revisions' abstracts
 	$(MAKE) handoff-check-steps HANDOFF_REVISIONS="$(LAYOUTS)" HANDOFF_CHECK_OUT=$(OWN_OUT)/handoff HANDOFF_RESULTS=$(OWN_RESULTS)
 
-# Verdict
+signoff-verdict:
 	-grep -h -E '^(utilization|clock_tree|vt_share|compare_revisions|scan_shift|reset_xcheck|metal_revision|gds_compare|eco_report):' $(OWN_OUT)/*.log
 	@echo "step exit verdict"
 	@awk '{ print } $$2 != 0 { bad = 1 } /^signoff_/ && $$4 != "PASS" && $$4 != "OPEN" { bad = 1 } \
-	  END { if (NR != 52) { print "signoff: expected 52 results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)
+	  END { if (NR != $(SIGNOFF_RESULT_COUNT)) { print "signoff: expected $(SIGNOFF_RESULT_COUNT) results, found " NR; bad = 1 } exit bad }' $(OWN_RESULTS)
