@@ -113,6 +113,11 @@ foreach property [odb::dbProperty_getProperties $base_block] {
 }
 metal_log "$restored placement states and [llength [odb::dbProperty_getProperties $block]] block properties restored"
 
+# DEF carries no core area polygon, so read_def derives one from the rows,
+# with every gap between rows (the SRAMs' cut-outs) as a notch; the hand-off's
+# floorplan compare then finds another core. The base's polygon is restored.
+$block setCoreArea [$base_block getCoreAreaPolygon]
+
 write_db $eco/6_final.odb
 write_def $eco/6_final_readback.def
 write_verilog $eco/6_final.v

@@ -425,9 +425,10 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
 
 `spares-1 <spares-1.rst>`_ built both revisions with spare groups, and
 `eco1-1 <eco1-1.rst>`_ made ECO 1 in metal on them. `eco1-2 <eco1-2.rst>`_ made
-it again with the ECHO case registered: the base's ECO layout passes sign-off
-apart from ``record`` (+20.5 ps setup, +5.3 ps hold), the drop's misses setup by
-11.5 ps on the STATUS read path. `clone-gds-1 <clone-gds-1.rst>`_ found both
+it again with the ECHO case registered. In its attempt B the drop's ECO layout
+missed setup by 11.5 ps on the STATUS read path; in attempt C both ECO layouts
+pass every sign-off check apart from ``record``, which has no row for them yet
+(setup +21.0 / +15.3 ps, hold +5.2 / +5.8 ps). `clone-gds-1 <clone-gds-1.rst>`_ found both
 revisions' GDS equal on every layer between checkouts at paths of other
 lengths, and `drop-skew-1 <drop-skew-1.rst>`_ tried a tighter tune at global
 route for the drop's routed skew (63.6 ps against 61.9, not kept).

@@ -5,8 +5,9 @@ Run ``eco1-1`` missed setup on both ECO layouts by up to 384.6 ps, because the
 ECO RTL took the ECHO case from the state register's next value. This run builds
 the change again from the final databases of run ``spares-1``, by ``make
 eco1-layout REV=base`` and ``REV=drop`` in the working checkout, at commits
-87b5ca6 (attempt A) and c3ae076 (attempt B). It is a development run: the release
-run rebuilds the base layers and both ECOs from the committed flow.
+87b5ca6 (attempt A), c3ae076 (attempt B) and 11a9b5f (attempt C). It is a
+development run: the release run rebuilds the base layers and both ECOs from
+the committed flow.
 
 The change
 ----------
@@ -163,21 +164,101 @@ to 16 fF between them, to the read data register. The flow's extraction put the
 path at +15.2 ps and sign-off's at -11.5 ps, so these long spare-to-spare wires
 are where the two disagree most.
 
-Attempt C (built after this record's commit)
---------------------------------------------
+Attempt C: ``perform_read`` in the last gate only
+-------------------------------------------------
 
 The read decode is reordered so that ``perform_read`` passes a single gate (the
 AO22 that ORs the bit into the register's next value), and the address decode,
 which starts from the command register's QN pins at the start of the cycle,
 takes the rest; its first gates sit beside those pins (``near``). The
 ``dropped`` inverter goes, since the decode's last NOR2 takes the flop's QN as
-it is. The cell count is the same. At commit b3946ed plus this map (committed next),
-``make eco1-layout`` held both patched netlists to the ECO RTL's again:
+it is. The cell count is the same. At commit 11a9b5f, ``make eco1-layout``
+held both patched netlists to the ECO RTL's again:
 
 .. code-block:: text
 
    summary      18943 functions compared, 0 differences, 44 unused registers, ...   (base)
    summary      20310 functions compared, 0 differences, 44 unused registers, ...   (drop)
 
-Their metal routes had started when this record was written; their route,
-timing and sign-off are not recorded here, and until they are, ECO 1 is open.
+Both metal routes stopped at the end of a working session (base in round 4,
+drop in round 3) and went on from there with ``METAL_RESUME=1`` at commit
+11a9b5f. Sign-off then ran on each ECO layout by ``signoff run
+signoff/jamesonite_eco1.toml -j 4`` and ``signoff/jamesonite_drop_eco1.toml``
+(after ``make drop-source``), without ``--record``.
+
+.. list-table:: Attempt C, route, timing and sign-off (``signoff run``, not recorded)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - drop
+   * - rounds, blockages, held nets rerouted
+     - 7, 25, 5
+     - 9, 47, 9
+   * - nets routed (changed connections + held), share of the nets
+     - 70 (65 + 5), 0.12%
+     - 78 (69 + 9), 0.13%
+   * - time of the resumed route and final stages (4 threads, side by side)
+     - 2,631 s
+     - 5,380 s
+   * - worst new path, flow's report (setup at SS)
+     - +61.2 ps (``command_addr[3]`` to ``cross_rdata[8]``)
+     - +80.8 ps (``command_addr[0]`` to ``cross_rdata[8]``)
+   * - functional setup WNS at SS, flow's report
+     - +32.7 ps
+     - +24.9 ps
+   * - sign-off setup at SS
+     - +21.0 ps, ``state[2]`` to ``u_gate_send.gate`` (an old path, as in
+       attempt B)
+     - +15.3 ps, ``right[102]`` to ``input_b[120]`` (an old path; +15.3 ps
+       on the base layers in ``spares-1``)
+   * - sign-off hold at FF, both modes
+     - +5.2 ps
+     - +5.8 ps
+   * - sign-off verdict
+     - 29 checks pass (``equiv``, ``frozen``, ``routing``, ``drc``, ``lvs``,
+       ``slack``, ``gatesim``, ``mutants``, ``goals`` among them); ``record``
+       fails alone, with no row for the ECO layouts yet
+     - the same
+
+No new path is among the 15 worst endpoints of either sign-off setup report
+(down to +29.7 ps on the base and +22.9 ps on the drop). The base's worst setup
+falls from +31.8 ps (``spares-1``) to +21.0 ps, on a path from the state
+register, whose QN pins now carry the five taps; the drop's worst setup is that
+of its base layers in ``spares-1``. Attempt C is the ECO that the release run
+builds.
+
+The project's own checks on the four layouts
+--------------------------------------------
+
+``make signoff-own SIGNOFF_OUT=build/signoff_dev HANDOFF_DIR=build/handoff_dev``
+at commit ba9e438 ran the 48 own steps of ``make signoff`` on the development
+layouts (``spares-1`` base layers, attempt C ECOs), with hand-off views written
+by ``make handoff`` for all four. 46 passed: the four scan shifts, the metal
+revision field (0, 0, 1, 1), the spare kinds, the two GDS compares (masks as in
+attempt B: M1 to M6 and V1 to V5 on the base, M1 to M7 and V1 to V6 on the
+drop), both ECO reports, the Liberty, LEF and port checks of all four views.
+From the ECO reports:
+
+.. code-block:: text
+
+   eco_report: 30 spares connected, 72 pin connections changed                                   (base)
+   eco_report: 65 nets with new connections, 40 nets with new wiring of 56211 (0.071%, 30 new), 24 routing blockages from the router's checker
+   eco_report: new paths, worst setup 61.2 ps (to cross_rdata[8]_reg), worst hold 38.8 ps (to spare_g03_flop)
+   eco_report: 32 spares connected, 75 pin connections changed                                   (drop)
+   eco_report: 69 nets with new connections, 46 nets with new wiring of 59092 (0.078%, 32 new), 46 routing blockages from the router's checker
+   eco_report: new paths, worst setup 80.8 ps (to cross_rdata[8]_reg), worst hold 38.0 ps (to spare_g03_flop)
+
+Two failed: ``compare_revisions_lef_base_eco1`` and ``_drop_eco1`` found another
+core polygon in each ECO database (6,590 vertices against 1,548). The ECO's
+database is read from the spliced DEF, which carries no core polygon, so
+read_def derived one from the rows, with the gaps between rows as notches. The
+read-back step (``flow/metal_route.tcl``) now restores the base's polygon. The
+read-back alone was run again on both development ECO folders (the route did
+not change), and both compares then passed against the copied databases:
+
+.. code-block:: text
+
+   compare_revisions: PASS, outline, pins, SRAMs and power grid and the hand-off abstracts are identical
+
+The whole set runs again in the release run, from the committed flow.
