@@ -33,15 +33,14 @@ SIGNOFF_ROUTE_SETUP_LIMIT ?= -1000
 
 LAYOUTS = base drop base_eco1 drop_eco1
 
-# The ECO RTL's netlists are made beside the two flows, and each ECO follows
-# its revision's final database
+# The ECO RTL's netlists are made beside the two flows, and each ECO starts
+# as soon as its revision's final database is there
 signoff-build:
 	rm -rf build/flow/base build/flow/drop build/flow/base_eco1 build/flow/drop_eco1 $(DROP_SOURCE) $(ECO1_DIR)
 	mkdir -p build/flow
 	$(MAKE) drop-source
 	$(MAKE) eco1-source
-	$(MAKE) -j4 signoff-build-base signoff-build-drop signoff-synth-base-eco1 signoff-synth-drop-eco1
-	$(MAKE) -j2 signoff-build-base-eco1 signoff-build-drop-eco1
+	$(MAKE) -j6 signoff-build-base-eco1 signoff-build-drop-eco1
 
 signoff-build-base:
 	$(FLOW_MAKE) gds REV=base OUT_DIR=build/flow/base THREADS=$(SIGNOFF_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) ROUTE_SETUP_LIMIT=$(SIGNOFF_ROUTE_SETUP_LIMIT) \
@@ -58,8 +57,11 @@ signoff-build-drop:
 signoff-synth-%-eco1:
 	$(MAKE) eco1-synth REV=$* > build/flow/$*_eco1_synth.log 2>&1 || (tail -30 build/flow/$*_eco1_synth.log; exit 1)
 
-signoff-build-%-eco1:
-	$(MAKE) eco1-layout REV=$* > build/flow/$*_eco1.log 2>&1 || (tail -30 build/flow/$*_eco1.log; exit 1)
+# The two metal routes each take a lock of their own, so that their rounds run
+# side by side rather than in turns, with the 4 threads of the development runs
+signoff-build-%-eco1: signoff-build-% signoff-synth-%-eco1
+	$(MAKE) eco1-layout REV=$* THREADS=4 ROUTE_LOCK=build/flow/.route_$*_eco1.lock > build/flow/$*_eco1.log 2>&1 \
+	  || (tail -30 build/flow/$*_eco1.log; exit 1)
 	tail -20 build/flow/$*_eco1.log
 
 # RELEASE=1 runs sign-off with the release bars (signoff run --release), under
