@@ -262,3 +262,27 @@ not change), and both compares then passed against the copied databases:
    compare_revisions: PASS, outline, pins, SRAMs and power grid and the hand-off abstracts are identical
 
 The whole set runs again in the release run, from the committed flow.
+
+Could the closure ECO route only its changed nets?
+-------------------------------------------------
+
+The closure ECO (``flow/eco.tcl``) routes every signal net again with
+``ECO_REROUTE=all``, about 35 minutes a revision; ``ECO_REROUTE=changed`` stalled
+on untouched clock nets (runs/eco.rst). The metal route's method (every held net
+made special wiring in a scratch DEF, only the changed nets routed, their
+wiring spliced back) is what routes 0.12 to 0.14% of the nets here. The answer
+below is reasoned from the two stages' scripts; it was not run.
+
+- The metal ECO moves and adds no cell: each spare's pins were in the layout
+  when the base layers were routed, so no held wire crosses them.
+- The closure ECO adds buffers and hold cells (4 and 5 on the two revisions in
+  the development runs) and resizes cells, legalized with every other cell
+  locked. A new or wider cell can land under held M1 and M2 wires. Made
+  special, those wires would short its pins or block their access, and the
+  router could not move them.
+- So the closure ECO could route only its changed nets with the same method if
+  its changed set also took every net whose wires overlap the added or resized
+  cells' pin and obstruction shapes, and if its router's checker pass then ran
+  as in the metal route. Its run time would then follow the count of such nets
+  rather than the whole block. This is a possible change, not part of this
+  release: the closure ECO keeps ``ECO_REROUTE=all``.
