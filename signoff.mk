@@ -23,8 +23,8 @@ signoff:
 # Both revisions to GDS, side by side. Their detailed routes take turns
 # (ROUTE_LOCK in flow/flow.mk) with ROUTE_THREADS each.
 SIGNOFF_THREADS ?= 7
-# Four sign-off runs side by side
-SIGNOFF_CHECK_THREADS ?= 4
+# Two sign-off runs side by side, of 7 threads each
+SIGNOFF_CHECK_THREADS ?= 7
 SIGNOFF_ROUTE_THREADS ?= 12
 # The flow's gate ahead of detailed routing (ROUTE_SETUP_LIMIT) guards
 # development runs. Here both revisions go on to GDS whatever their slack,
@@ -83,13 +83,18 @@ signoff-check:
 	mkdir -p $(OWN_OUT)
 
 # Sign-off tool
-# The four layouts side by side (each run and its result line in one group, so
-# that the groups run in the background together)
-	for name in jamesonite jamesonite_drop jamesonite_eco1 jamesonite_drop_eco1; do \
-	  { signoff run signoff/$$name.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CHECK_THREADS) --out $(SIGNOFF_OUT)/$$name \
-	    > $(OWN_OUT)/signoff_$$name.log 2>&1; echo "signoff_$$name $$? $$(tail -1 $(OWN_OUT)/signoff_$$name.log)" >> $(OWN_RESULTS); } & \
-	done; \
-	wait
+# The layouts two at a time, the base layers first (each run and its result
+# line in one group, so that the two groups run in the background together).
+# Four runs side by side need more than the machine's 47 GB: each run's own
+# process holds about 7 GB beside its simulators and OpenROAD sessions, and in
+# the first release 1.3 run of make signoff the kernel killed one of the four.
+	for pair in "jamesonite jamesonite_drop" "jamesonite_eco1 jamesonite_drop_eco1"; do \
+	  for name in $$pair; do \
+	    { signoff run signoff/$$name.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CHECK_THREADS) --out $(SIGNOFF_OUT)/$$name \
+	      > $(OWN_OUT)/signoff_$$name.log 2>&1; echo "signoff_$$name $$? $$(tail -1 $(OWN_OUT)/signoff_$$name.log)" >> $(OWN_RESULTS); } & \
+	  done; \
+	  wait; \
+	done
 	$(MAKE) signoff-own-steps
 	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_RESULT_COUNT=52
 
