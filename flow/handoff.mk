@@ -80,11 +80,13 @@ $(HANDOFF_DIR)/%/manifest.rst: $(addprefix $(HANDOFF_DIR)/%/,$(HANDOFF_FILES)) s
 	$(PYTHON) scripts/handoff_manifest.py $(@D) --revision $* --source $(HANDOFF_FROM)/$* --target "$(HANDOFF_TARGET)"
 
 # Pin list of the documents, from the hand-off DEF of the base, with the
-# drop's pins required to be identical. PIN_RUN names the run of the views.
-PIN_RUN ?= release-1.2
+# pins of the drop and of both ECO 1 layouts required to be identical.
+# PIN_RUN names the run of the views.
+PIN_RUN ?= release-1.3
 
 pin-table:
-	$(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/base/jamesonite.def --same $(HANDOFF_DIR)/drop/jamesonite.def \
+	$(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/base/jamesonite.def \
+	  $(foreach layout,drop base_eco1 drop_eco1,--same $(HANDOFF_DIR)/$(layout)/jamesonite.def) \
 	  --run $(PIN_RUN) --out doc/pins.rst
 
 # Checks of the views. Each step writes its name and exit code to

@@ -104,3 +104,7 @@ The checks that release 1.3 added, each run once on a bad input:
    * - ``scripts/eco_report.py``
      - an ECO folder without its route's compare report
      - ``FAIL: No such file or directory``, exit 1
+   * - ``scripts/pin_table.py`` with ``--same`` for the other three layouts
+     - a copy of the drop ECO's hand-off DEF with ``tuple_data[21]`` moved by one
+       M4 track (run ``release-1.3``, from step 1's views)
+     - ``differs in its outline or in 1 pins, first ['tuple_data[21]']``, exit 1

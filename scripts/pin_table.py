@@ -298,29 +298,34 @@ def supply_rows(supplies, units):
     return rows
 
 
+NUMBERS = {3: "three", 4: "four", 5: "five", 6: "six"}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="final DEF or hand-off LEF")
     parser.add_argument("--run", required=True, help="the run that wrote the source, for the first line")
-    parser.add_argument("--same", metavar="OTHER", help="DEF or LEF of the other revision, whose pins must be identical")
+    parser.add_argument("--same", metavar="OTHER", action="append", default=[],
+                        help="DEF or LEF of another layout, whose pins and outline must be identical (repeatable)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         layout = read_layout(args.source)
         rows, supplies = pin_rows(layout)
-        other = read_layout(args.same) if args.same else None
+        others = [(path, read_layout(path)) for path in args.same]
     except (OSError, Unreadable, ValueError, IndexError, TypeError) as error:
         print(f"pin_table: FAIL: cannot read: {error}")
         return 1
     if not rows:
         print(f"pin_table: FAIL: {args.source} has no signal pin")
         return 1
-    if other is not None:
-        mine, theirs = pin_key(layout), pin_key(other)
+    mine = pin_key(layout)
+    for path, other in others:
+        theirs = pin_key(other)
         differences = sorted(name for name in set(mine) | set(theirs) if mine.get(name) != theirs.get(name))
         if sorted(other["die"]) != sorted(layout["die"]) or differences:
-            print(f"pin_table: FAIL: {args.same} differs in its outline or in {len(differences)} pins, "
+            print(f"pin_table: FAIL: {path} differs in its outline or in {len(differences)} pins, "
                   f"first {differences[:3]}")
             return 1
 
@@ -338,9 +343,11 @@ def main():
         "the L, whose vertices are "
         + ", ".join(f"({x / units:g}, {y / units:g})" for x, y in layout["die"]) + ".",
     ]
-    if other is not None:
-        lines.append(f"The pins and the outline of {os.path.relpath(args.same)} are identical, "
-                     "so the list serves both revisions.")
+    if others:
+        names = [os.path.relpath(path) for path, _ in others]
+        joined = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+        lines.append(f"The pins and the outline of {joined} are identical, "
+                     f"so the list serves {'both layouts' if len(names) == 1 else 'all ' + NUMBERS.get(len(names) + 1, str(len(names) + 1)) + ' layouts'}.")
     lines += ["", "Sides", "-----", "",
               "Positions along a side are y on the west side and on the notch's west side, and x on the others.", ""]
     lines += simple_table(["side", "interfaces", "layer", "pins", "first", "last", "closest step"], side_summary(rows))
