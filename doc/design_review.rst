@@ -297,10 +297,11 @@ before work began. Its serious findings follow.
        streamed with LEFs found from that folder.
      - The ECO report counts the rerouted nets, sign-off's ``frozen`` (base layers)
        passes, and a layer-by-layer GDS comparison lists the changed masks.
-     - open: the router leaves corner spacing against held wires unchecked,
-       and the route needs rounds around its checker's markers (5 to 10 in
-       ``eco1-1`` and ``eco1-2``, 0.12 to 0.14% of nets routed, ``frozen``
-       passing); the release run is to come
+     - passes in ``release-1.3``: 70 and 78 nets routed (0.12 and 0.13%), 5 and 9
+       of them held nets named with their reasons, ``frozen`` passing, masks M1 to
+       M6 / M1 to M7 changed and M8, M9 unchanged. Still listed: the router leaves
+       corner spacing against held wires unchecked, so the route needs 7 and 9
+       rounds around its checker's markers
    * - R4
      - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and the scan
        reorder reconnects SI on every scan flop. Without ``dont_touch``, the closure
@@ -313,8 +314,9 @@ before work began. Its serious findings follow.
        ``dont_touch`` before it reconnects a spare.
      - The tree and chain reports count the spare flops as sinks and chain members, and
        the cell-kind report shows no spare swapped or resized.
-     - passes in ``spares-1``: 47 more sinks (169 ungated leaf
-       buffers), chains of 1,238, no spare retyped
+     - passes in ``release-1.3``: the 47 spare flops among the tree's 8,669 (base)
+       register sinks of ``clk``, chains of 1,238 (base) and 1,335 or 1,336 (drop),
+       no spare retyped in any of the four layouts
    * - R5
      - Goals of release 1.2's figures plus the spares' own area and leakage fail at
        once. Spare flops on the tree add clock power, tree cells and hold cells that
@@ -325,8 +327,8 @@ before work began. Its serious findings follow.
        release 1.2 (base 8,484.4 um2 and 88.7 mW, drop 8,964.2 um2 and 90.9 mW).
      - Sign-off's ``goals`` in the record and release runs, and the record's breakdown
        of the spares' cost.
-     - passes in ``spares-1`` (8,346.3 / 8,844.6 um2, 88.2 / 90.4 mW);
-       the release run judges it
+     - passes in ``release-1.3`` under ``--release`` (8,346.3 / 8,844.6 um2,
+       88.25 / 90.39 mW); the breakdown is in that run's record
 
 Lesser points were taken into the plan as they stood. STATUS.dropped is defined by
 drop mode, and a beat that raises a protocol error sets only the error. The clearing

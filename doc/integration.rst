@@ -11,8 +11,9 @@ are specified in the Jamesonite-GKR interface document, and the design itself in
 Jamesonite-GKR specification. These notes cover what the chip team needs to place,
 connect, supply and time the block.
 
-Measured figures are from run ``release-1.2``, the release run of both revisions, unless
-a table names another run, and every table names its run (see Status).
+Measured figures are from run ``release-1.3``, the release run of both revisions and of
+their first metal revision, unless a table names another run, and every table names its
+run (see Status).
 
 Instantiation
 -------------
@@ -188,17 +189,20 @@ power of its own. The IR and power figures below rest on that model and are esti
    :header-rows: 1
 
    * - figure
-     - base, ``release-1.2``
-     - drop, ``release-1.2``
+     - base, ``release-1.3``
+     - drop, ``release-1.3``
    * - VDD drop (at most 3%)
-     - 1.19% (7.48 mV), at (101.41, 209.25) um
-     - 1.26% (7.93 mV), at (191.70, 85.05) um
+     - 1.18% (7.45 mV), at (101.47, 209.25) um
+     - 1.31% (8.27 mV), at (101.47, 128.79) um
    * - VSS drop (at most 3%)
-     - 0.95% (5.97 mV), at (108.08, 16.20) um
-     - 1.17% (7.37 mV), at (107.73, 12.42) um
+     - 1.07% (6.72 mV), at (108.27, 20.52) um
+     - 1.18% (7.43 mV), at (108.32, 12.96) um
    * - power of the block
      - 88.2 mW
      - 90.4 mW
+
+The ECO 1 layouts read the same drops at the same rails, within 0.01 mV, and 88.2 and
+90.4 mW: the change adds 1.6 and 2.3 uW.
 
 Clocks and resets
 -----------------
@@ -289,38 +293,40 @@ within one core cycle (938 ps in functional mode, 3 ns in shift mode), with no h
 The clock reaches the registers of the block at these mean times after the clock port,
 as sign-off reports them (functional mode, extracted parasitics). The port registers are
 the flops behind the ports, and sign-off allows them 5% of the period (46.9 ps) from the
-mean: the farthest was 17.0 ps away on the base and 17.4 ps on the drop, at the worst
-corner.
+mean: the farthest was 17.6 ps away on the base and 14.9 ps on the drop, at the worst
+corner, and the same on the ECO 1 layouts.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
 
    * - clock, corner
-     - base, ``release-1.2``
-     - drop, ``release-1.2``
+     - base, ``release-1.3``
+     - drop, ``release-1.3``
    * - ``clk``, SS
-     - 460.1 ps
-     - 471.9 ps
+     - 427.8 ps
+     - 449.0 ps
    * - ``clk``, TT
-     - 338.0 ps
-     - 348.2 ps
+     - 318.5 ps
+     - 331.6 ps
    * - ``clk``, FF
-     - 268.1 ps
-     - 277.5 ps
+     - 256.1 ps
+     - 264.4 ps
    * - ``ring_clk``, SS
-     - 101.9 ps
-     - 102.4 ps
+     - 103.9 ps
+     - 102.9 ps
    * - ``ring_clk``, TT
-     - 75.4 ps
-     - 75.6 ps
+     - 76.7 ps
+     - 75.9 ps
    * - ``ring_clk``, FF
-     - 60.2 ps
-     - 60.4 ps
+     - 61.2 ps
+     - 60.5 ps
 
-The drop's ``clk`` latency is about 12 ps longer than the base's at SS (9 ps at FF). A
+The drop's ``clk`` latency is about 21 ps longer than the base's at SS (8 ps at FF). A
 chip clock tree balanced to one revision's latency must allow for the other's, or be
-rebalanced for it. Each rebuild of the layout moves these figures by a few ps, so the
-chip must take them from the views that it integrates.
+rebalanced for it. The ECO 1 layouts keep their base layers' tree, and their arrivals
+are the same within 0.1 ps. Each rebuild of the base layers moves these figures by a
+few ps (``release-1.2`` had 460.1 and 471.9 ps at SS), so the chip must take them from
+the views that it integrates.
 
 The Liberty models carry no on-chip variation, because ``write_timing_model`` sets the
 derates aside. A chip-level derate then covers the clock-to-output arcs but not the
@@ -337,19 +343,19 @@ Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 t
 ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses a clock. Every flop
 is a scan flop except the five first stages of the synchronizers. The chains are
 stitched along the clock tree's leaves after the tree is built, so each revision has its
-own order and lengths:
+own order and lengths. The 47 spare flops of each revision are in chains 0 to 6:
 
 .. list-table:: Scan chains
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each, base (``release-1.2``)
-     - flops each, drop (``release-1.2``)
+     - flops each, base (``release-1.3``)
+     - flops each, drop (``release-1.3``)
    * - 0 to 6
      - ``clk``
-     - 1,231 or 1,232
-     - 1,328 or 1,329
+     - 1,238
+     - 1,335 or 1,336
    * - 7
      - ``ring_clk``
      - 130
@@ -358,7 +364,7 @@ own order and lengths:
 In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
 ``scan_en`` also opens every clock gate, and ``test_mode`` takes ``rst_n`` past its
 synchronizer. Both must be low in functional use. A shift simulation of the final
-netlist of each revision passes through every chain with no mismatch
+netlist of each of the four layouts passes through every chain with no mismatch
 (``scripts/scan_shift.py`` in ``make signoff``). No test patterns beyond shift have been
 generated, and the chip's patterns must be made for the revision it carries.
 
@@ -436,10 +442,10 @@ of the same revision:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions from their final databases
-(``6_final.odb``, ``.def``, ``.gds`` and ``.spef`` in ``build/flow/base`` and
-``build/flow/drop``) into ``build/handoff/base`` and ``build/handoff/drop``. Each folder
-holds:
+``make handoff`` writes the views of each layout from its final database
+(``6_final.odb``, ``.def``, ``.gds`` and ``.spef`` in ``build/flow/base``,
+``build/flow/drop``, ``build/flow/base_eco1`` and ``build/flow/drop_eco1``) into the
+folder of the same name under ``build/handoff``. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -476,16 +482,16 @@ holds:
        with their sizes and dates, and the size and SHA-256 of every file, with notes on
        the models
 
-``make handoff-check`` checks the views of both revisions, and ``make pin-table``
-writes the pin list from them. Both read ``build/handoff`` unless ``HANDOFF_DIR`` names
+``make handoff-check`` checks the views of the layouts that ``HANDOFF_REVISIONS`` names
+(``make signoff`` names all four), and ``make pin-table`` writes the pin list from the
+base's DEF and fails unless the other three have the same outline and pins. Both read ``build/handoff`` unless ``HANDOFF_DIR`` names
 another folder.
 
 Checks on the views
 -------------------
 
-The views of both revisions were built and checked by the release run ``release-1.2``
-(``make signoff RELEASE=1`` at commit 6eeeb1e), in its hand-off step and its own steps.
-Every check passed:
+The views of the four layouts were built and checked by the release run ``release-1.3``,
+in its hand-off step and its own steps. Every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +507,8 @@ Every check passed:
      - setup, hold and clock-to-output at 26 ports of the five interfaces, from the model
        and from the routed database with its SPEF, within 3 ps
    * - ``scripts/compare_revisions.py --lef``
-     - the two databases and the two abstracts
+     - the base's database and abstract against those of the drop and of both ECO 1
+       layouts
 
 These were not checked:
 
@@ -512,32 +519,55 @@ These were not checked:
 * The abstract obstructs every layer over the whole L, so it shows nothing of the SRAM
   placement.
 * The timing check samples 26 of the 514 ports.
-* Views from earlier runs (``closure-2`` to ``release-1.1``) describe other layouts and are
+* Views from earlier runs (``closure-2`` to ``release-1.2``) describe other layouts and are
   superseded.
 
 Status
 ------
 
-Release 1.2 (run ``release-1.2``, ``make signoff RELEASE=1`` in the working checkout at
-commit 6eeeb1e): both revisions are SIGNOFF PASS under ``signoff run --release``, with
-``lock`` judged and the goals on cell area and power met. The base has setup +7.9 ps at
-SS, hold +5.4 ps at FF, port registers 17.0 ps from the mean, clock-pin slew 26.3 ps at
-TT and IR drop 1.19%; the drop has setup +7.2 ps, hold +5.7 ps, port registers 17.4 ps
-from the mean, clock-pin slew 26.0 ps and IR drop 1.26%. Every one of the project's own
-scripts passes on both, the clock-tree design targets included. Both revisions' hand-off
-views were built and checked by that run: LEF against DEF, Liberty ports, Liberty timing
-at SS, TT and FF, and the two revisions' abstracts compared, all passing. Each manifest
-names commit 6eeeb1e and the command ``make signoff RELEASE=1``. The outline, pins,
-SRAMs and power grid of the drop equal the base's, so the floorplan and the power
-connection of the tile do not depend on which revision is placed.
+Release 1.3 (run ``release-1.3``, ``make signoff RELEASE=1`` in the working checkout at
+commit f1bbf21): all four layouts, ``jamesonite``, ``jamesonite_drop``,
+``jamesonite_eco1`` and ``jamesonite_drop_eco1``, are SIGNOFF PASS under ``signoff run
+--release``, with ``lock`` judged and the goals on cell area and power met.
 
-Release 1.2 has release 1.1's placement, clock tree cells, pins and ports, with about
-8,700 (base) and 9,500 (drop) fewer hold buffers. Its timing views differ from release
-1.1's by a few ps, so the chip takes them from release 1.2's views. The final databases
-of both revisions repeated in two build folders of the working checkout (``make
-signoff`` and the release run), and the base's, up to its ECO, in a clone at a path of
-another length (run record ``release-1.2``). The chip should integrate the release's
-views, whose checksums the manifests give.
+.. list-table:: Sign-off of release 1.3, base / drop
+   :header-rows: 1
 
-Release 1.1 (run ``release-1.1``, commit c4910e4), release 1.0 (run ``release-1.0``) and
-the views of ``closure-2`` to ``closure-4`` are superseded.
+   * - figure
+     - base layers
+     - ECO 1
+   * - setup at SS, both modes (at least +3 ps)
+     - +31.8 / +15.3 ps
+     - +21.0 / +15.3 ps
+   * - hold at FF, both modes (at least +5 ps)
+     - +5.2 / +5.5 ps
+     - +5.2 / +5.8 ps
+   * - port registers from the mean clock arrival (at most 46.9 ps)
+     - 17.6 / 14.9 ps
+     - the same
+   * - clock-pin slew at TT (at most 60 ps)
+     - 23.1 / 27.2 ps
+     - the same
+   * - static IR drop, worst rail (at most 3%)
+     - 1.18 / 1.31%
+     - the same
+
+Every one of the project's own scripts passes on the four layouts, the clock-tree design
+targets, the metal revision field (0 in the base layers, 1 in ECO 1), the spare kinds
+and the GDS comparison of each ECO layout with its base layers included. The views of
+all four were built and checked by that run: LEF against DEF, Liberty ports, Liberty
+timing at SS, TT and FF, and each abstract compared with the base's, all passing. Each
+manifest names commit f1bbf21 and the command ``make signoff RELEASE=1``. The outline,
+pins, SRAMs and power grid of all four layouts are the same, so the floorplan and the
+power connection of the tile do not depend on which layout is placed.
+
+Release 1.3 rebuilt the base layers of both revisions, with the spare groups and the
+four tie cells of the metal revision field. Against release 1.2 its placement, clock
+tree, scan order and timing views differ, so the chip takes all views from release
+1.3. The pins, ports and outline are unchanged. A chip that holds wafers of release
+1.3's base layers takes ECO 1 by the views of ``base_eco1`` or ``drop_eco1`` (section
+Metal revisions). The chip should integrate the release's views, whose checksums the
+manifests give.
+
+Release 1.2 (run ``release-1.2``, commit 6eeeb1e), which has no spare cells, can still
+be rebuilt from its commit. It and the earlier releases are superseded.

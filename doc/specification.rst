@@ -727,7 +727,10 @@ chains are stitched along the leaves at the same point (section Modes and scan).
    fell from 9.9 to 3.4 ps (run ``grt-layers``). In ``closure-3`` the routed register
    skew was 50.3 ps (base) and 50.9 ps (drop) before this step, and both final trees meet
    the three targets. In ``release-1.2`` it was 53.0 ps (base) and 57.8 ps (drop) before
-   this step and 50.0 and 49.7 ps after it, with 1 and 59 clock leaf swaps. Without the
+   this step and 50.0 and 49.7 ps after it, with 1 and 59 clock leaf swaps. In
+   ``release-1.3``, with the spare flops as sinks, it was 45.3 ps (base) and 61.9 ps (drop)
+   before this step, the drop's over the 60 ps design target, and 45.3 and 49.9 ps after
+   it, with 0 and 47 clock leaf swaps in the drop's two ECO rounds. Without the
    root nets' rule (``recover-1``, A4) the base's was 74.6 ps, because its trunk moved
    by subtree from global route to routing, by 9.8 ps (one standard deviation per
    register).
@@ -1263,6 +1266,16 @@ assignment at global route:
      - 10.0 to -6.3 ps (-16.3)
      - 7.2 to 7.18 ps (0.0)
      - 5.6 to 5.73 ps (+0.1); shift 6.2 to 5.73 ps (-0.5)
+   * - ``release-1.3``, base
+     - 25.8 to 32.7 ps (+6.9)
+     - 10.1 to -4.2 ps (-14.3)
+     - 31.8 to 31.82 ps (0.0)
+     - 5.3 to 5.23 ps (-0.1); shift 5.8 to 5.23 ps (-0.6)
+   * - ``release-1.3``, drop
+     - 25.3 to 15.6 ps (-9.7)
+     - 10.0 to -4.8 ps (-14.8)
+     - 15.3 to 15.27 ps (0.0)
+     - 5.2 to 5.53 ps (+0.3); shift 6.4 to 5.53 ps (-0.9)
 
 ``closure-3a`` routed the same databases as ``closure-3`` and adds no sample of the
 first two columns. Its drop read setup 1.0 ps in the flow and -0.03 ps at sign-off
@@ -1334,6 +1347,14 @@ ECO made that up on the base with six threshold swaps, and on the drop with 73 s
 a slew buffer and a hold buffer, a new route of every net, and a second round of six
 swaps. Sign-off read both revisions within 0.5 ps of the flow's view after the ECO, and
 the margins stand.
+
+The release run ``release-1.3`` builds both revisions with the spare groups. Routing
+lost 14.3 ps (base) and 14.8 ps (drop) of hold against global route's 10 ps, and the
+ECO made it up with 6 and 42 threshold swaps, 4 and 5 added cells and a new route of
+every net on each revision, and on the drop a second round of 10 swaps. Sign-off read
+both revisions within 0.9 ps of the flow's view after the ECO, and the margins stand.
+The ECO 1 layouts are built in metal from these final databases and do not pass through
+the closure ECO (section ECO 1, in metal).
 
 Revisions
 ---------

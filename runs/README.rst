@@ -422,6 +422,46 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 58,333
      - 8,844.6
+   * - `release-1.3 <release-1.3.rst>`_
+     - base, 3 lanes, with spares
+     - ``make signoff`` at a793bdc (step 1), then make signoff RELEASE=1 at f1bbf21 in the working checkout: routed, ECO, fill, GDS, sign-off under the release bars (SIGNOFF PASS)
+     - +31.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 55,394
+     - 8,346.3
+   * - `release-1.3 <release-1.3.rst>`_
+     - drop, 3 lanes, with spares
+     - the same two runs (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 58,333
+     - 8,844.6
+   * - `release-1.3 <release-1.3.rst>`_
+     - base, ECO 1 in metal
+     - the same two runs (SIGNOFF PASS)
+     - +21.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 55,394
+     - 8,346.3
+   * - `release-1.3 <release-1.3.rst>`_
+     - drop, ECO 1 in metal
+     - the same two runs (SIGNOFF PASS; in step 1 its sign-off ran again alone, for memory)
+     - +15.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 58,333
+     - 8,844.6
 
 `spares-1 <spares-1.rst>`_ built both revisions with spare groups, and
 `eco1-1 <eco1-1.rst>`_ made ECO 1 in metal on them. `eco1-2 <eco1-2.rst>`_ made
@@ -465,5 +505,7 @@ with the flow that repeats in any folder through global route.
 `hold-cause <hold-cause.rst>`_ found where release-1.1's hold buffers were and
 why its routed tree was skewed, and `recover-1 <recover-1.rst>`_ took most of
 the buffers back and tried five ways at the routed skew. `release-1.2
-<release-1.2.rst>`_ is the run of record: the release run of both revisions
+<release-1.2.rst>`_ was the run of record before: the release run of both revisions
 with recover-1's flow and its attempt A5, the root nets' rule kept.
+`release-1.3 <release-1.3.rst>`_ is the run of record: the release run of the
+base layers of both revisions with spares and of ECO 1 in metal on each.
