@@ -97,7 +97,7 @@ resident memory 10.2 GB), and gave::
 views, from 22:22 to 22:38 UTC, and all passed. ``runs/signoff.csv`` holds the
 rows that the four ``--record`` runs wrote. ``signoff.mk`` was then changed to run
 the sign-off runs two at a time (the base layers, then the ECO layouts) at 7
-threads each, which costs about 25 minutes more than four side by side.
+threads each; in the release run the two pairs took 15 min each.
 
 Every figure of step 1 equals the development runs ``spares-1`` (base layers) and
 ``eco1-2`` attempt C (ECO layouts): placed cells, cell area, power, setup and
