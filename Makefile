@@ -14,9 +14,10 @@ include flow/flow.mk
 include eco/drop.mk
 include eco/eco1.mk
 include signoff.mk
+include signoff_1200.mk
 include flow/handoff.mk
 
-.PHONY: all vectors model-test bench bench-lanes mutants reset-xcheck fold-latency early ci-function bumps scan-shift scan-shift-faults vt-share ci
+.PHONY: all vectors model-test bench bench-lanes mutants reset-xcheck fold-latency early ci-function bumps scan-shift scan-shift-faults vt-share ci ci-serial
 
 all: bench
 
@@ -65,8 +66,19 @@ fold-latency:
 early:
 	signoff run signoff/jamesonite.toml --early $(OUT_DIR)/3_2_scan.odb --out $(SIGNOFF_OUT)/early
 
-# Landing checks
+# Landing checks. The 1.2 GHz grade's synthesis, placed scan database and
+# early sign-off run beside the rest, after its sources are made.
 ci:
+	mkdir -p build/ci
+	$(MAKE) grade-sources
+	$(MAKE) grade-early THREADS=4 > build/ci/grade_early.log 2>&1 & grade=$$!; \
+	$(MAKE) ci-serial; serial=$$?; \
+	wait $$grade; early=$$?; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/ci/grade_early.log; \
+	echo "ci: checks exit $$serial, the grade's synthesis and early sign-off exit $$early"; \
+	test $$serial -eq 0 -a $$early -eq 0 || { tail -30 build/ci/grade_early.log; exit 1; }
+
+ci-serial:
 	$(MAKE) model-test
 	$(MAKE) drop-bench
 	$(MAKE) eco1-bench
@@ -76,6 +88,7 @@ ci:
 	$(MAKE) early OUT_DIR=build/ci/base
 	$(MAKE) build/ci/base/3_3_place.odb OUT_DIR=build/ci/base
 	$(MAKE) ci-function
+	$(MAKE) grade-bench
 
 # Bump feed points for static IR, from the floorplan's power grid
 bumps: $(OUT_DIR)/2_4_pdn.odb

@@ -52,7 +52,7 @@ proc count_violators {file} {
 proc signoff_view {label} {
   set view [dict create]
   foreach mode {func shift} {
-    set ::env(SDC_FILE) constraints/$mode.sdc
+    set ::env(SDC_FILE) [mode_sdc $mode]
     load_timing
     set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
     set file $::out/5_3_eco_${label}_${mode}_drv.rpt
@@ -66,7 +66,7 @@ proc signoff_view {label} {
     eco_log [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d, fanout %d" \
       $label $mode {*}[dict values [dict get $view $mode]]]
   }
-  set ::env(SDC_FILE) constraints/func.sdc
+  set ::env(SDC_FILE) [mode_sdc func]
   load_timing
   return $view
 }

@@ -34,7 +34,7 @@ foreach corner $corners {
 set clock_tree_built 1
 set report [open $out/6_final_timing.rpt w]
 foreach mode {func shift} {
-  set ::env(SDC_FILE) constraints/$mode.sdc
+  set ::env(SDC_FILE) [mode_sdc $mode]
   load_timing
   set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
   foreach corner $corners {
@@ -52,7 +52,7 @@ foreach mode {func shift} {
 }
 close $report
 
-set ::env(SDC_FILE) constraints/func.sdc
+set ::env(SDC_FILE) [mode_sdc func]
 load_timing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_clock_skew -setup -digits 1 > $out/6_final_skew.rpt

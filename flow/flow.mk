@@ -20,6 +20,9 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/jamesonite_pkg.sv $(filter-out rtl/jamesonite_pkg.sv,$(wildcard rtl/*.sv))
 endif
 export RTL_FILES
+# The design file's defines, for synthesis
+SYNTH_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' 2>/dev/null)
+export SYNTH_DEFINES
 
 # Address randomization off: some OpenROAD passes (the mirroring after the
 # tree's repair, since removed, among them) break ties in the order of object
@@ -27,7 +30,9 @@ export RTL_FILES
 # folder to folder
 OPENROAD_RUN = setarch -R openroad -no_init -no_splash -exit
 LOG_DIR = $(OUT_DIR)/logs
-TCL_COMMON = flow/setup.tcl constraints/func.sdc
+# Constraints of the two modes (a speed grade names its own)
+SHIFT_SDC_FILE ?= constraints/shift.sdc
+TCL_COMMON = flow/setup.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan place cts route eco finish gds ci-flow signoff-early check-floorplan clean-flow
 
@@ -96,7 +101,7 @@ $(OUT_DIR)/5_2_route.odb: $(OUT_DIR)/5_1_grt.odb
 	grep -E 'DRT-0267|Number of violations|ANT-000' $(LOG_DIR)/5_2_route.log | tail -6
 
 # The ECO reroutes what it changed, so it takes the routing lock as well
-$(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_tune.tcl flow/config.mk constraints/shift.sdc $(TCL_COMMON)
+$(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_tune.tcl flow/config.mk $(SHIFT_SDC_FILE) $(TCL_COMMON)
 	mkdir -p $(LOG_DIR)
 	ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_extract.log; exit 1)
 	$(ROUTE_RUN) ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
@@ -114,7 +119,7 @@ $(OUT_DIR)/5_3_eco.odb: $(OUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_tune.tc
 	  cat $(OUT_DIR)/5_3_eco.rpt; \
 	fi
 
-$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_3_eco.odb flow/finish.tcl constraints/shift.sdc $(TCL_COMMON)
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/5_3_eco.odb flow/finish.tcl $(SHIFT_SDC_FILE) $(TCL_COMMON)
 	$(OPENROAD_RUN) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	cat $(OUT_DIR)/6_final_timing.rpt
 

@@ -5,6 +5,8 @@ include flow/config.mk
 export TOP ?= jamesonite
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
+# Constraints of the two modes (a speed grade names its own)
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 
 HANDOFF_FROM ?= build/flow
 HANDOFF_DIR ?= build/handoff
@@ -46,14 +48,14 @@ $(HANDOFF_DIR)/%/jamesonite_ss.spef $(HANDOFF_DIR)/%/jamesonite_tt.spef $(HANDOF
 # write_timing_model would count the clock port's driving cell into every arc
 # and add the output loads to the loads of each output table, so both are left
 # out. The chip's own drivers and loads take their place.
-$(HANDOFF_DIR)/%/jamesonite_func_model.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/%/jamesonite_func_model.sdc: $(SDC_FILE)
 	mkdir -p $(@D)/logs
 	grep -v -E '^set_(driving_cell|load) ' $< > $@
 
 # One OpenROAD session per corner
 $(HANDOFF_DIR)/%/jamesonite_ss.lib $(HANDOFF_DIR)/%/jamesonite_func_setup_ss.rpt $(HANDOFF_DIR)/%/jamesonite_shift_setup_ss.rpt \
 $(HANDOFF_DIR)/%/jamesonite_func.sdc $(HANDOFF_DIR)/%/jamesonite_shift.sdc $(HANDOFF_DIR)/%/jamesonite.lef \
-$(HANDOFF_DIR)/%/jamesonite.v $(HANDOFF_DIR)/%/jamesonite_physical.v: $(VIEW_INPUTS) constraints/shift.sdc
+$(HANDOFF_DIR)/%/jamesonite.v $(HANDOFF_DIR)/%/jamesonite_physical.v: $(VIEW_INPUTS) $(SHIFT_SDC_FILE)
 	VIEW_CORNER=slow VIEW_SOURCE=$(HANDOFF_FROM)/$* VIEW_DIR=$(@D) $(VIEW_RUN) > $(@D)/logs/views_ss.log 2>&1 \
 	  || (tail -20 $(@D)/logs/views_ss.log; exit 1)
 	grep '^views:' $(@D)/logs/views_ss.log
@@ -63,7 +65,7 @@ $(HANDOFF_DIR)/%/jamesonite_tt.lib: $(VIEW_INPUTS)
 	  || (tail -20 $(@D)/logs/views_tt.log; exit 1)
 
 $(HANDOFF_DIR)/%/jamesonite_ff.lib $(HANDOFF_DIR)/%/jamesonite_func_hold_ff.rpt $(HANDOFF_DIR)/%/jamesonite_shift_hold_ff.rpt: \
-  $(VIEW_INPUTS) constraints/shift.sdc
+  $(VIEW_INPUTS) $(SHIFT_SDC_FILE)
 	VIEW_CORNER=fast VIEW_SOURCE=$(HANDOFF_FROM)/$* VIEW_DIR=$(@D) $(VIEW_RUN) > $(@D)/logs/views_ff.log 2>&1 \
 	  || (tail -20 $(@D)/logs/views_ff.log; exit 1)
 

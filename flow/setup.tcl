@@ -49,6 +49,21 @@ proc restore_spare_flops {} {
   puts "spares: $count spare flops put back to $::spare_flop_master"
 }
 
+# Constraints of each mode, as the flow's settings name them: SDC_FILE for
+# the functional mode and SHIFT_SDC_FILE for the shift mode, by default
+# constraints/shift.sdc. A speed grade sets both (flow/grade_1200.mk). They are
+# taken once, since stages set SDC_FILE to each mode's file in turn.
+if {![info exists ::mode_sdc_files]} {
+  set ::mode_sdc_files [dict create func $::env(SDC_FILE) shift constraints/shift.sdc]
+  if {[info exists ::env(SHIFT_SDC_FILE)]} {
+    dict set ::mode_sdc_files shift $::env(SHIFT_SDC_FILE)
+  }
+}
+
+proc mode_sdc {mode} {
+  return [dict get $::mode_sdc_files $mode]
+}
+
 proc load_timing {} {
   global clock_tree_built platform
   if {![info exists clock_tree_built]} {

@@ -33,7 +33,15 @@ foreach lib $libs {
 
 # Elaborate. With parallel parsing the netlist handed to ABC came in a
 # different order at each run, and ABC mapped it differently: one thread.
-read_slang --threads 1 -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$::env(RTL_FILES)
+# A design's defines (SYNTH_DEFINES, from its design file; none for the
+# 1.066 GHz grade) select its variant of the RTL.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -D $define
+  }
+}
+read_slang --threads 1 -D SYNTHESIS {*}$defines --ignore-assertions --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 chformal -remove
 delete t:\$print

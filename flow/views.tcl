@@ -70,7 +70,7 @@ if {$corner ne "typical"} {
   set check [dict get {slow max fast min} $corner]
   set kind [dict get {max setup min hold} $check]
   foreach mode {func shift} {
-    set ::env(SDC_FILE) constraints/$mode.sdc
+    set ::env(SDC_FILE) [mode_sdc $mode]
     load_timing
     set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
     set report $out/jamesonite_${mode}_${kind}_[string tolower $tag].rpt
@@ -89,7 +89,7 @@ if {$corner ne "slow"} {
   exit
 }
 foreach mode {func shift} {
-  set ::env(SDC_FILE) constraints/$mode.sdc
+  set ::env(SDC_FILE) [mode_sdc $mode]
   load_timing
   set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
   write_sdc $out/jamesonite_$mode.sdc

@@ -397,6 +397,11 @@ module jamesonite (
   logic result_valid;
   logic [123:0] result;
   logic [TAG_BITS-1:0] result_tag;
+`ifdef JAMESONITE_GRADE_1200
+  // 1.2 GHz grade: the result's valid and tag a cycle early, from the array to the datapath
+  logic next_result_valid;
+  logic [TAG_BITS-1:0] next_result_tag;
+`endif
   logic [123:0] write_data;
 
   clock_gate u_gate_datapath (
@@ -430,6 +435,10 @@ module jamesonite (
     .result_valid(result_valid),
     .result(result),
     .result_tag(result_tag),
+`ifdef JAMESONITE_GRADE_1200
+    .next_result_valid(next_result_valid),
+    .next_result_tag(next_result_tag),
+`endif
     .write_add_first(write_add_first),
     .write_negate(write_negate),
     .write_data(write_data),
@@ -466,6 +475,11 @@ module jamesonite (
     .result_valid(result_valid),
     .result(result),
     .result_tag(result_tag)
+`ifdef JAMESONITE_GRADE_1200
+    ,
+    .next_result_valid(next_result_valid),
+    .next_result_tag(next_result_tag)
+`endif
   );
 
   // Legs: trees 0 and 1 with EQ0 in the northwest, trees 2 and 3 with EQ1 in the southeast

@@ -30,6 +30,12 @@ module mul_array #(
   output logic                result_valid,
   output logic [123:0]        result,
   output logic [TAG_BITS-1:0] result_tag
+`ifdef JAMESONITE_GRADE_1200
+  ,
+  // 1.2 GHz grade: the result's valid and tag a cycle early, from the recombination
+  output logic                next_result_valid,
+  output logic [TAG_BITS-1:0] next_result_tag
+`endif
 );
 
   function automatic int bits_for(input int value);
@@ -248,6 +254,11 @@ module mul_array #(
     .result_valid(result_valid),
     .result(result),
     .result_tag(result_tag)
+`ifdef JAMESONITE_GRADE_1200
+    ,
+    .next_result_valid(next_result_valid),
+    .next_result_tag(next_result_tag)
+`endif
   );
 
 endmodule

@@ -25,6 +25,13 @@ module mul_recombine #(
   output logic                   result_valid,
   output logic [123:0]           result,
   output logic [TAG_BITS-1:0]    result_tag
+`ifdef JAMESONITE_GRADE_1200
+  ,
+  // 1.2 GHz grade: the result's valid and tag a cycle early (the inputs of their
+  // registers), for the datapath to register their decode beside them
+  output logic                   next_result_valid,
+  output logic [TAG_BITS-1:0]    next_result_tag
+`endif
 );
 
   localparam int WINDOW = LANES * ISSUE_CYCLES;
@@ -232,5 +239,10 @@ module mul_recombine #(
       result_valid <= stage1_valid;
     end
   end
+
+`ifdef JAMESONITE_GRADE_1200
+  assign next_result_valid = stage1_valid;
+  assign next_result_tag = stage1_tag;
+`endif
 
 endmodule

@@ -545,7 +545,23 @@ module sequencer (
   assign write_issue = pipe_write[DEPTH-1];
   assign write_sram = pipe_sram[DEPTH-1];
   assign write_word = pipe_word[DEPTH-1];
+`ifdef JAMESONITE_GRADE_1200
+  // 1.2 GHz grade: the first-word add of a fold or a leaf is a register of its own,
+  // loaded from the stage before the pipes' last, so that it leaves a register
+  logic write_add_first_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_add_first_q <= 1'b0;
+    end else begin
+      write_add_first_q <= pipe_fold[DEPTH-2] || pipe_leaf[DEPTH-2];
+    end
+  end
+
+  assign write_add_first = write_add_first_q;
+`else
   assign write_add_first = pipe_fold[DEPTH-1] || pipe_leaf[DEPTH-1];
+`endif
   assign write_negate = pipe_leaf[DEPTH-1];
 
   always_comb begin

@@ -27,6 +27,11 @@ module sumcheck_datapath (
   input  logic         result_valid,
   input  logic [123:0] result,
   input  logic [jamesonite_pkg::TAG_BITS-1:0] result_tag,
+`ifdef JAMESONITE_GRADE_1200
+  // 1.2 GHz grade: the result's valid and tag a cycle early
+  input  logic         next_result_valid,
+  input  logic [jamesonite_pkg::TAG_BITS-1:0] next_result_tag,
+`endif
   input  logic         write_add_first,
   input  logic         write_negate,
   output logic [123:0] write_data,
@@ -261,6 +266,50 @@ module sumcheck_datapath (
   assign kind = result_tag[6:4];
   assign result_set = result_tag[3];
   assign result_first = result_tag[0];
+`ifdef JAMESONITE_GRADE_1200
+  // 1.2 GHz grade: the result's decode is registered beside the result, from the
+  // array's valid and tag a cycle early, so that the adder's operand select and the
+  // sum rings' gates start at registers and not behind the tag's decode. The array
+  // and these registers share the datapath's clock and reset, so each register holds
+  // what the decode of the result's own valid and tag gives.
+  logic [2:0] next_kind;
+  logic tree0_result_q;
+  logic tree1_result_q;
+  logic round_result_q;
+  logic base_tree0_q;
+  logic base_tree1_q;
+  logic base_round_q;
+
+  assign next_kind = next_result_tag[6:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tree0_result_q <= 1'b0;
+      tree1_result_q <= 1'b0;
+      round_result_q <= 1'b0;
+      base_tree0_q <= 1'b0;
+      base_tree1_q <= 1'b0;
+      base_round_q <= 1'b0;
+    end else begin
+      tree0_result_q <= next_result_valid && next_kind == RESULT_TREE_SUM && !next_result_tag[3];
+      tree1_result_q <= next_result_valid && next_kind == RESULT_TREE_SUM && next_result_tag[3];
+      round_result_q <= next_result_valid && next_kind == RESULT_ROUND_SUM;
+      base_tree0_q <= next_result_valid && next_kind == RESULT_TREE_SUM && !next_result_tag[3] && !next_result_tag[0];
+      base_tree1_q <= next_result_valid && next_kind == RESULT_TREE_SUM && next_result_tag[3] && !next_result_tag[0];
+      base_round_q <= next_result_valid && next_kind == RESULT_ROUND_SUM && !next_result_tag[0];
+    end
+  end
+
+  assign tree_result = tree0_result_q || tree1_result_q;
+  assign round_result = round_result_q;
+
+  // One adder for every result: the first word for a fold or a leaf, a ring head for a
+  // sum that is not the first of its pair, zero otherwise
+  assign add_base = ({124{write_add_first}} & first_word[LATENCY]) |
+                    ({124{base_tree0_q}} & tree_sum0[0]) |
+                    ({124{base_tree1_q}} & tree_sum1[0]) |
+                    ({124{base_round_q}} & round_sum[0]);
+`else
   assign tree_result = result_valid && kind == RESULT_TREE_SUM;
   assign round_result = result_valid && kind == RESULT_ROUND_SUM;
 
@@ -270,6 +319,7 @@ module sumcheck_datapath (
                     ({124{tree_result && !result_first && !result_set}} & tree_sum0[0]) |
                     ({124{tree_result && !result_first && result_set}} & tree_sum1[0]) |
                     ({124{round_result && !result_first}} & round_sum[0]);
+`endif
   assign add_product = write_negate ? qm31_negate(result) : result;
 
   qm31_adder #(.CANONICAL(1)) u_result (
@@ -283,8 +333,13 @@ module sumcheck_datapath (
   logic [1:0] tree_clk;
   logic round_clk;
 
+`ifdef JAMESONITE_GRADE_1200
+  assign tree_turn[0] = tree0_result_q || (weight_read && !operand_set);
+  assign tree_turn[1] = tree1_result_q || (weight_read && operand_set);
+`else
   assign tree_turn[0] = (tree_result && !result_set) || (weight_read && !operand_set);
   assign tree_turn[1] = (tree_result && result_set) || (weight_read && operand_set);
+`endif
 
   clock_gate u_gate_tree0 (
     .clk(clk),

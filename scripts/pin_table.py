@@ -308,6 +308,9 @@ def main():
     parser.add_argument("--same", metavar="OTHER", action="append", default=[],
                         help="DEF or LEF of another layout, whose pins and outline must be identical (repeatable)")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--expect", metavar="TABLE",
+                        help="committed pin list (doc/pins.rst) whose outline, sides, supply and signal pins "
+                             "the source must match line for line")
     args = parser.parse_args()
 
     try:
@@ -360,6 +363,34 @@ def main():
     lines += simple_table(["pin", "dir", "layer", "side", "x", "y", "interface"],
                           [[f"``{row['name']}``", row["direction"], row["layer"], row["side"],
                             f"{row['x']:.3f}", f"{row['y']:.3f}", row["interface"]] for row in rows])
+
+    if args.expect:
+        # The outline's vertices and every table, from the sides on; the
+        # lines that name the run and the other layouts may differ
+        def held(text_lines):
+            vertices = [line for line in text_lines if line.startswith("Coordinates are the centre")]
+            try:
+                start = text_lines.index("Sides")
+            except ValueError:
+                return None
+            return vertices + text_lines[start:]
+        try:
+            with open(args.expect) as handle:
+                expected = held(handle.read().splitlines())
+        except OSError as error:
+            print(f"pin_table: FAIL: cannot read {args.expect}: {error}")
+            return 1
+        mine_lines = held(lines)
+        if not expected or len(expected) < 10:
+            print(f"pin_table: FAIL: {args.expect} has no pin list")
+            return 1
+        if mine_lines != expected:
+            changed = [f"{a!r} != {b!r}" for a, b in zip(mine_lines, expected) if a != b]
+            print(f"pin_table: FAIL: {source} differs from {args.expect} in {len(changed)} lines "
+                  f"(and {abs(len(mine_lines) - len(expected))} lines in length), first: {changed[:2]}")
+            return 1
+        print(f"pin_table: {source} matches the outline, sides, supply and signal pins of {args.expect} "
+              f"({len(expected)} lines)")
 
     temporary = args.out + ".new"
     with open(temporary, "w") as handle:

@@ -1,15 +1,10 @@
-# Settings shared by both revisions of the engine.
+# Settings shared by both revisions of the engine and by both speed grades.
 
 [[macro]]
 name = "fakeram_256x128"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes and their constraints are each grade's own:
+# signoff/jamesonite.modes.toml (1.066 GHz) and signoff/jamesonite_1200.modes.toml.
 
 # Scan is stitched on the placed database, so the RTL has the scan ports but no chains.
 [[inserted]]

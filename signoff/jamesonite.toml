@@ -1,5 +1,5 @@
 # Base revision of the engine, flat in ASAP7.
-include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
+include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.modes.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # Table-ID drop revision, built in the base's frozen floorplan.
-include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
+include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.modes.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
 design = "designs/jamesonite_drop.json"
 patience = 4
 

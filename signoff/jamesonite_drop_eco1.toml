@@ -1,5 +1,5 @@
 # Table-ID drop after ECO 1, a metal-only change of the released drop.
-include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
+include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.modes.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
 design = "designs/jamesonite_drop_eco1.json"
 patience = 4
 

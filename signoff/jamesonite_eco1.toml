@@ -1,5 +1,5 @@
 # Base revision after ECO 1, a metal-only change of the released base.
-include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
+include = ["signoff/jamesonite.limits.toml", "signoff/jamesonite.common.toml", "signoff/jamesonite.modes.toml", "signoff/jamesonite.bumps.toml", "$layout_goals"]
 design = "designs/jamesonite_eco1.json"
 patience = 4
 
