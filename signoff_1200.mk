@@ -91,7 +91,8 @@ signoff-1200-own-steps:
 	  > $(GRADE_OWN)/scan_shift.log 2>&1; echo "scan_shift $$?" >> $(GRADE_RESULTS)
 	$(PYTHON) scripts/metal_revision.py $(GRADE_FINAL).v --expect 0 > $(GRADE_OWN)/metal_revision.log 2>&1; \
 	  echo "metal_revision $$?" >> $(GRADE_RESULTS)
-	$(OPENROAD_PYTHON) scripts/cell_kinds.py --expect-spares $(GRADE_FINAL).odb > $(GRADE_OWN)/cell_kinds.log 2>&1; \
+	$(OPENROAD_PYTHON) scripts/cell_kinds.py --expect-spares --max-hold 4000 --max-placed 63400 $(GRADE_FINAL).odb \
+	  > $(GRADE_OWN)/cell_kinds.log 2>&1; \
 	  echo "cell_kinds $$?" >> $(GRADE_RESULTS)
 	$(PYTHON) scripts/vt_share.py $(GRADE_FINAL).odb > $(GRADE_OWN)/vt_share.log 2>&1; echo "vt_share $$?" >> $(GRADE_RESULTS)
 	$(GRADE_SDC) $(PYTHON) scripts/clock_tree.py $(GRADE_FINAL).odb --spef $(GRADE_FINAL).spef \
@@ -106,10 +107,36 @@ signoff-1200-own-steps:
 	$(MAKE) handoff-check-steps HANDOFF_REVISIONS=$(GRADE) HANDOFF_CHECK_OUT=$(GRADE_OWN)/handoff \
 	  HANDOFF_RESULTS=$(abspath $(GRADE_RESULTS)) $(GRADE_SDC)
 
-GRADE_RESULT_COUNT = 16
+GRADE_RESULT_COUNT = 15
 
 signoff-1200-verdict:
 	-grep -h -E '^(utilization|clock_tree|vt_share|scan_shift|metal_revision|pin_table|grade_fold_latency|cell_kinds):' $(GRADE_OWN)/*.log
 	@echo "step exit verdict"
 	@awk '{ print } $$2 != 0 { bad = 1 } /^signoff_/ && $$4 != "PASS" && $$4 != "OPEN" { bad = 1 } \
 	  END { if (NR != $(GRADE_RESULT_COUNT)) { print "signoff-1200: expected $(GRADE_RESULT_COUNT) results, found " NR; bad = 1 } exit bad }' $(GRADE_RESULTS)
+
+# The 1.066 GHz grade's four netlists (base, drop and their ECO 1), synthesized
+# from this checkout without the grade's define, against a release 1.3 build:
+# make synth-1066-check SYNTH_REFERENCE=<that build's build/flow>
+SYNTH_REFERENCE ?=
+SYNTH_CHECK = build/synthcheck
+SYNTH_CHECK_FLOW = env -u OUT_DIR -u RTL_FILES -u SYNTH_DEFINES $(MAKE) -f flow/flow.mk synth
+
+.PHONY: synth-1066-check
+synth-1066-check:
+	@test -n "$(SYNTH_REFERENCE)" || { echo "synth-1066-check: FAIL: give SYNTH_REFERENCE, the build/flow folder of a release 1.3 build"; exit 1; }
+	rm -rf $(SYNTH_CHECK) && mkdir -p $(SYNTH_CHECK)
+	$(MAKE) drop-source eco1-source
+	for layout in base:base:design.json drop:drop:designs/jamesonite_drop.json \
+	  base_eco1:base:designs/jamesonite_eco1.json drop_eco1:drop:designs/jamesonite_drop_eco1.json; do \
+	  name=$${layout%%:*}; rest=$${layout#*:}; \
+	  ( $(SYNTH_CHECK_FLOW) REV=$${rest%%:*} DESIGN_JSON=$${rest#*:} OUT_DIR=$(SYNTH_CHECK)/$$name \
+	    > $(SYNTH_CHECK)/$$name.log 2>&1; echo "$$name $$?" >> $(SYNTH_CHECK)/exit.txt ) & \
+	done; wait
+	@status=0; for name in base drop base_eco1 drop_eco1; do \
+	  if ! grep -q "^$$name 0$$" $(SYNTH_CHECK)/exit.txt; then echo "$$name: synthesis failed, see $(SYNTH_CHECK)/$$name.log"; status=1; \
+	  elif cmp -s $(SYNTH_CHECK)/$$name/1_synth.v $(SYNTH_REFERENCE)/$$name/1_synth.v; then \
+	    echo "$$name: 1_synth.v byte-equal to $(SYNTH_REFERENCE)/$$name/1_synth.v ($$(sha256sum < $(SYNTH_CHECK)/$$name/1_synth.v | cut -c1-16))"; \
+	  else echo "$$name: 1_synth.v differs from $(SYNTH_REFERENCE)/$$name/1_synth.v"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "synth-1066-check: PASS"; else echo "synth-1066-check: FAIL"; fi; exit $$status

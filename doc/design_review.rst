@@ -336,3 +336,91 @@ write that meets a setting drop is tested with a single stale beat swept across 
 write's offsets. The metal revision's tie cells need a kept wrapper and an own netlist
 check that is seen to fail on a folded constant. Mutants cannot be steered to the
 change, so directed runs and line coverage stand for them.
+
+The 1.2 GHz speed grade of the drop
+-----------------------------------
+
+The plan of release 1.4 (the drop closed at a core clock of 0.833 ns as a second grade
+in the same tile slot) was reviewed in the same way before work began. Its serious
+findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 24 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - S1
+     - The functional SDC propagates clocks only once the tree is built, so placed
+       timing is against ideal clocks and leaves out the tree's derates. In release 1.3
+       the capture clock arrives 62 to 65 ps before the launch on the worst paths, 44 to
+       47 ps after pessimism removal, so every decision taken on placed timing sees
+       half the deficit.
+     - serious
+     - The grade's first measurement is with propagated clocks at global route, with
+       launch and capture latency and pessimism removal for each path group. The
+       insertion delay is a planned figure of the grade's tree.
+     - runs/speed-1.rst, with the clock columns of each group
+       (``scripts/speed_paths.py``).
+     - done in ``speed-1``: placed +0.3 ps with ideal clocks, -26.9 ps at global
+       route; the failing groups' clock cost is 46 to 81 ps
+   * - S2
+     - Both released worst paths lie in loops that the requirements bound. With three
+       lanes the drop's fold loop already takes all 16 cycles, and the sequencer's
+       assertion and the locked fold latency script hold 16, so a stage added there
+       cannot be used.
+     - serious
+     - Inside the loops the grade only moves registers or restructures logic. If a
+       cycle is still needed, four lanes free one, and the budgets rise by the lane's
+       measured cost.
+     - The bench with the sequencer's assertion on the grade's RTL, and the fold
+       latency monitors run on the grade by ``scripts/grade_fold_latency.sh``.
+     - passes on the grade's RTL (``make grade-bench``): every bench run, 15 cycles
+       from read to write-back, as in the drop
+   * - S3
+     - The flow's clock balancing and tuning pull register arrivals together, so useful
+       skew would be undone, and the own clock-tree check fails a spread over 60 ps
+       with the offsets counted. The plan gave the port-skew limit as 46.9 ps, while
+       sign-off's is 5% of the period, 41.7 ps at 0.833 ns.
+     - serious
+     - Offsets go on a listed set of registers, never on port registers, after the last
+       balancing pass or skipped by it. The grade's check subtracts the listed offsets,
+       and the port-skew limit reads 41.7 ps.
+     - The grade's clock-tree step and sign-off's port skew, with the offsets listed in
+       the record.
+     - open: ``speed-1`` plans no useful skew (the failing groups close in the RTL);
+       sign-off's port skew is judged at 41.7 ps in the grade's run
+   * - S4
+     - If the period is missed under the three-attempt rule, the row stays open and
+       ``--release`` allows nothing open, so the release run fails and the grade has no
+       hand-off.
+     - serious
+     - In that case the release is one ``make signoff-1200`` with ``--record``, giving
+       SIGNOFF OPEN with only the period open, and the views, integration notes and
+       README state the period reached and that the grade is not signed off.
+     - The release record's verdict and the README's status.
+     - open
+   * - S5
+     - "Release 1.3 is still built as released" cannot be shown with plain ``make
+       signoff``, which renews the record, while ECO 1's masks fit only the exact base
+       layers; the synthesis comparison also left out the two ECO 1 netlists.
+     - serious
+     - Byte-equal ``1_synth.v`` of all four netlists and no change to any file that the
+       1.066 GHz build reads; where a shared file changed, ``make signoff RELEASE=1`` in
+       a session of its own, with byte-equal final DEF, netlist and GDS layers against
+       a release 1.3 build.
+     - The comparison in runs/release-1.4.rst.
+     - in part: the four netlists synthesize byte-equal to release 1.3's with the
+       grade's RTL and flow (``make synth-1066-check``); shared flow files changed
+       (the modes' SDC and the synthesis defines as settings), so the release run of
+       ``make signoff RELEASE=1`` is still to be made
+
+Lesser points were taken into the plan as they stood. CI runs the grade's synthesis
+and early sign-off beside its other checks. tb/ is locked, so a survivor in the
+grade's changed RTL gets its better test in a copy of the bench. The grade's setting
+is a design define, since the drop's make applies every patch in eco/ and the drop's
+patch anchors on the package's configuration lines.

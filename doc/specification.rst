@@ -1527,3 +1527,84 @@ The metal revision field is the second. Its reason is a finding of the review of
 release 1.3's plan: a metal-only change cannot set a field whose constant synthesis
 has folded. The field reads 0, so the bench passes unchanged, and the drop's patch
 took one more line of context.
+
+The 1.2 GHz grade's registers are the third change, made for a speed grade and
+selected by a define, so that the 1.066 GHz netlists stay as released (section Speed
+grade: 1.2 GHz).
+
+Speed grade: 1.2 GHz
+--------------------
+
+A second grade of the drop closes the core clock at 0.833 ns (1.2 GHz) for a faster
+part. It is a full-layer implementation of its own, with the drop's function, the
+same L outline, pins, pin order, SRAM places, power grid and bumps, spares and
+metal revision field, so that either grade drops into the same tile slot. ECO 1 is
+not part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.066 GHz grade (released)
+     - 1.2 GHz grade
+   * - sign-off configuration
+     - ``jamesonite_drop``
+     - ``jamesonite_drop_1200``
+   * - ``clk`` (functional mode)
+     - 0.938 ns
+     - 0.833 ns
+   * - ``ring_clk``, shift clocks
+     - 5 ns, 10 ns
+     - the same
+   * - tuple stream budget, in and out
+     - 516 ps (55%)
+     - 458 ps
+   * - transcript link budget (``challenge_``, ``proof_``)
+     - 330 ps (35%)
+     - 293 ps
+   * - idle scan ports in the functional mode
+     - 281 ps (30%)
+     - 250 ps
+   * - reset and cross-clock bounds
+     - 938 ps
+     - 833 ps
+   * - port registers from the mean clock arrival (sign-off, 5% of the period)
+     - 46.9 ps
+     - 41.7 ps
+   * - uncertainty, derates
+     - 8 / 28 ps, 0.95 / 1.05, SRAM 0.90 / 1.10
+     - the same
+   * - constraints
+     - ``constraints/func.sdc``, ``shift.sdc``
+     - ``constraints/func_1200.sdc``, ``shift_1200.sdc``, made from the former by
+       ``scripts/grade_sdc.py``
+   * - flow settings
+     - ``flow/config.mk``
+     - ``flow/grade_1200.mk``, read ahead of it
+   * - RTL
+     - the drop's
+     - the drop's with the define ``JAMESONITE_GRADE_1200``
+
+Pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+With release 1.3's flow at 0.833 ns every failing path ends at the result's shared
+adder: from the result's valid and tag, through their decode into the adder's operand
+select, and from the sequencer's fold and leaf pipes through ``write_add_first``
+(run ``speed-1``). The grade moves registers across that logic and adds no cycle:
+
+- The datapath registers the decode of each result (the tree sums' and the round
+  sums' turns, and which ring head the adder takes), from the array's valid and tag
+  a cycle early, the inputs of their registers in the recombination's second stage.
+  The array and these registers share the datapath's gated clock and its reset, so
+  each register holds in every cycle what the decode of the result's own valid and
+  tag gave before.
+- The sequencer's ``write_add_first`` is a register of its own, loaded from the fold
+  and leaf pipes' stage before the last. ``write_negate`` is a register already.
+
+Every latency of the section Job timing holds for the grade, and the model, which
+counts no cycles, is the same. As in the drop at P = 3, a fold reads in ``D + 2`` and
+``D + 3`` and writes in ``D + 17``, 15 cycles from read to write-back by the fold
+latency monitors on the grade's RTL (``scripts/grade_fold_latency.sh``), and each
+accumulator's modular add stays in one cycle. With the define unset, the base, the drop and both ECO 1 netlists
+synthesize byte-equal to release 1.3's (``make synth-1066-check``).

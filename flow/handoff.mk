@@ -126,7 +126,7 @@ handoff-check-steps:
 	  for corner in $(CORNER_TAGS); do \
 	    tag=$${corner#*:}; \
 	    $(PYTHON) scripts/check_liberty_timing.py --corner $${corner%:*} --liberty $$views/jamesonite_$$tag.lib \
-	      --netlist $$views/jamesonite.v --database $$views/jamesonite.odb --spef $$views/jamesonite_$$tag.spef \
+	      --netlist $$views/jamesonite.v --database $$views/jamesonite.odb --spef $$views/jamesonite_$$tag.spef --sdc $(SDC_FILE) \
 	      --out $(HANDOFF_CHECK_OUT)/liberty_timing_$${revision}_$$tag > $(HANDOFF_CHECK_OUT)/check_liberty_timing_$${revision}_$$tag.log 2>&1 \
 	      && echo "check_liberty_timing_$${revision}_$$tag 0" >> $(HANDOFF_RESULTS) \
 	      || echo "check_liberty_timing_$${revision}_$$tag 1" >> $(HANDOFF_RESULTS) & \

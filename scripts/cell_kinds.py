@@ -85,6 +85,8 @@ def main(argv):
     parser = argparse.ArgumentParser(prog="cell_kinds.py")
     parser.add_argument("databases", nargs="*")
     parser.add_argument("--expect-spares", action="store_true", help="fail on a database without spares")
+    parser.add_argument("--max-hold", type=int, help="fail above this many hold cells")
+    parser.add_argument("--max-placed", type=int, help="fail above this many placed cells without spares")
     args = parser.parse_args(argv)
     if not args.databases:
         fail("no database given")
@@ -140,6 +142,19 @@ def main(argv):
                 print("  every spare keeps the master of its kind")
         elif args.expect_spares:
             failures.append(f"{path}: no spares")
+
+        # Budgets of a speed grade
+        placed = sum(counts[kind] for kind in KINDS)
+        if args.max_hold is not None:
+            verdict = "within" if counts["hold"] <= args.max_hold else "over"
+            print(f"  hold cells {counts['hold']}, {verdict} the budget of {args.max_hold}")
+            if counts["hold"] > args.max_hold:
+                failures.append(f"{path}: {counts['hold']} hold cells, over {args.max_hold}")
+        if args.max_placed is not None:
+            verdict = "within" if placed <= args.max_placed else "over"
+            print(f"  placed cells without spares {placed}, {verdict} the budget of {args.max_placed}")
+            if placed > args.max_placed:
+                failures.append(f"{path}: {placed} placed cells without spares, over {args.max_placed}")
     sys.stdout.flush()
     if failures:
         fail("; ".join(failures))
