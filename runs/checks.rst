@@ -108,3 +108,25 @@ The checks that release 1.3 added, each run once on a bad input:
      - a copy of the drop ECO's hand-off DEF with ``tuple_data[21]`` moved by one
        M4 track (run ``release-1.3``, from step 1's views)
      - ``differs in its outline or in 1 pins, first ['tuple_data[21]']``, exit 1
+   * - ``scripts/pin_table.py --expect doc/pins.rst`` (the 1.2 GHz grade's pins and
+       outline)
+     - a copy of release 1.3's drop hand-off DEF with ``tuple_data[5]`` moved by one
+       M4 track (48 nm)
+     - ``differs from doc/pins.rst in 2 lines`` (the west side's closest step and the
+       pin's row), exit 1; the unchanged copy passes (550 lines)
+   * - ``scripts/grade_sdc.py``
+     - a source whose link input budget reads 331 ps; a committed grade SDC with one
+       tuple budget changed to 459 ps (``--check``)
+     - ``FAIL: link budget: ... holds ['331', '330'], expected 330`` and ``FAIL:
+       constraints/func_1200.sdc differs from the text generated from
+       constraints/func.sdc``, exit 1 on each
+   * - ``scripts/grade_design.py --check``
+     - the grade's design file with the clock's period changed to 0.834 ns
+     - ``differs from designs/jamesonite_drop.json at 0.833 ns``, exit 1
+   * - ``scripts/speed_paths.py``
+     - a copy of run ``speed-1``'s path report with one line replaced, and one with a
+       clock row's text changed
+     - ``FAIL: path ...: unparsed line: ...``, exit 1 on each
+   * - ``scripts/cell_kinds.py --max-hold``
+     - release 1.3's drop (2,730 hold cells) against a budget of 2,000
+     - ``FAIL: ... 2730 hold cells, over 2000``, exit 1
