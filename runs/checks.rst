@@ -124,8 +124,8 @@ The checks that release 1.3 added, each run once on a bad input:
      - the grade's design file with the clock's period changed to 0.834 ns
      - ``differs from designs/jamesonite_drop.json at 0.833 ns``, exit 1
    * - ``scripts/speed_paths.py``
-     - a copy of run ``speed-1``'s path report with one line replaced, and one with a
-       clock row's text changed
+     - a copy of a path report (release 1.3's drop timed at 833 ps) with one line
+       replaced and a clock row's text changed
      - ``FAIL: path ...: unparsed line: ...``, exit 1 on each
    * - ``scripts/cell_kinds.py --max-hold``
      - release 1.3's drop (2,730 hold cells) against a budget of 2,000
