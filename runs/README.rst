@@ -462,6 +462,16 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 58,333
      - 8,844.6
+   * - `speed-1 <speed-1.rst>`_
+     - drop at 0.833 ns (1.2 GHz grade), release 1.3's RTL and flow
+     - global route with repair
+     - -26.9
+     - -271.9
+     - +10.1 (FF)
+     - 0
+     -
+     - 60,329
+     -
 
 `spares-1 <spares-1.rst>`_ built both revisions with spare groups, and
 `eco1-1 <eco1-1.rst>`_ made ECO 1 in metal on them. `eco1-2 <eco1-2.rst>`_ made
@@ -509,3 +519,5 @@ the buffers back and tried five ways at the routed skew. `release-1.2
 with recover-1's flow and its attempt A5, the root nets' rule kept.
 `release-1.3 <release-1.3.rst>`_ is the run of record: the release run of the
 base layers of both revisions with spares and of ECO 1 in metal on each.
+`speed-1 <speed-1.rst>`_ built the drop at 0.833 ns with release 1.3's flow to
+global route and grouped its failing paths, for the 1.2 GHz grade.
