@@ -85,7 +85,7 @@ signoff-1200-check:
 
 # The grade's own checks, each writing its name and exit code
 signoff-1200-own-steps:
-	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/$(GRADE_NAME) > $(GRADE_OWN)/worst_paths.log 2>&1; \
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/$(GRADE_NAME) --modes func shift > $(GRADE_OWN)/worst_paths.log 2>&1; \
 	  echo "worst_paths $$?" >> $(GRADE_RESULTS)
 	$(PYTHON) scripts/scan_shift.py $(GRADE_FINAL).odb --out $(GRADE_OWN)/scan \
 	  > $(GRADE_OWN)/scan_shift.log 2>&1; echo "scan_shift $$?" >> $(GRADE_RESULTS)

@@ -31,6 +31,22 @@ jamesonite_drop,setup_slack_ns,0.015265
 jamesonite_drop,synth_cells,52707
 jamesonite_drop,timed_endpoints,40905
 jamesonite_drop,wire_length_um,505960
+jamesonite_drop_1200,bench_mul_lanes,3
+jamesonite_drop_1200,bench_segment_cycles,31759
+jamesonite_drop_1200,cell_area_um2,8992.77
+jamesonite_drop_1200,core_area_um2,43447.2
+jamesonite_drop_1200,die_area_um2,44352.4
+jamesonite_drop_1200,excepted_endpoints,1162
+jamesonite_drop_1200,exceptions,16
+jamesonite_drop_1200,hold_slack_ns,0.006074
+jamesonite_drop_1200,max_delays_ns,3.833
+jamesonite_drop_1200,period_ns,0.833
+jamesonite_drop_1200,power_mw,98.7287
+jamesonite_drop_1200,segment_cycles_times_lanes,95277
+jamesonite_drop_1200,setup_slack_ns,0.005375
+jamesonite_drop_1200,synth_cells,51623
+jamesonite_drop_1200,timed_endpoints,40921
+jamesonite_drop_1200,wire_length_um,487104
 jamesonite_drop_eco1,bench_mul_lanes,3
 jamesonite_drop_eco1,bench_segment_cycles,31759
 jamesonite_drop_eco1,cell_area_um2,8844.56

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup path at SS and worst hold path at FF of the functional mode, from sign-off folders."""
+"""Worst setup path at SS and worst hold path at FF of the functional mode (or of the modes given), from sign-off folders."""
 
 import argparse
 import json
@@ -8,10 +8,10 @@ import sys
 
 # Side, corner, report of the timing run, figure of report.json
 CHECKS = [
-    ("setup", "SS", "setup.rpt", "setup_slack_func_SS_ns"),
-    ("hold", "FF", "hold.rpt", "hold_slack_func_FF_ns"),
+    ("setup", "SS", "setup.rpt", "setup_slack_{mode}_SS_ns"),
+    ("hold", "FF", "hold.rpt", "hold_slack_{mode}_FF_ns"),
 ]
-MODE = "func"
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 COLUMNS = ["Fanout", "Cap", "Slew", "Delay", "Time", "Description"]
 # The reports give slack to four digits
 SLACK_DIGITS = 4
@@ -100,7 +100,7 @@ def read_path(lines, path):
     return {"slack": slack, "lines": quoted}
 
 
-def worst_paths(folder):
+def worst_paths(folder, modes):
     report = os.path.join(folder, "report.json")
     with open(report) as stream:
         try:
@@ -112,16 +112,17 @@ def worst_paths(folder):
         raise Unreadable(f"{report}: no figures")
     name = os.path.basename(os.path.normpath(folder))
     blocks = []
-    for side, corner, file_name, key in CHECKS:
+    for mode, (side, corner, file_name, key) in [(mode, check) for mode in modes for check in CHECKS]:
+        key = key.format(mode=mode)
         if not isinstance(figures.get(key), (int, float)):
             raise Unreadable(f"{report}: no figure {key}")
-        rpt = os.path.join(folder, "timing", MODE, corner, file_name)
+        rpt = os.path.join(folder, "timing", mode, corner, file_name)
         worst = min(read_paths(rpt), key=lambda path: path["slack"])
 
         # The report must hold the path that sign-off judged
         if abs(worst["slack"] - figures[key]) > 0.6 * 10 ** -SLACK_DIGITS:
             raise Unreadable(f"{rpt}: worst slack {worst['slack']:.4f} ns, but {report} gives {key} {figures[key]} ns")
-        blocks += [f"``{name}``, worst {side} path of the functional mode at {corner} ({rpt}), "
+        blocks += [f"``{name}``, worst {side} path of the {MODE_NAMES[mode]} mode at {corner} ({rpt}), "
                    f"slack {worst['slack'] * 1000:+.1f} ps::", ""]
         blocks += ["    " + line if line else "" for line in worst["lines"]]
         blocks.append("")
@@ -131,12 +132,13 @@ def worst_paths(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", metavar="FOLDER", help="sign-off output folder (build/signoff/NAME)")
+    parser.add_argument("--modes", nargs="+", choices=sorted(MODE_NAMES), default=["func"])
     args = parser.parse_args()
 
     lines = []
     for folder in args.folders:
         try:
-            lines += worst_paths(folder)
+            lines += worst_paths(folder, args.modes)
         except (OSError, Unreadable, ValueError) as error:
             print(f"worst_paths: FAIL: {error}", file=sys.stderr)
             return 1
