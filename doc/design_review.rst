@@ -367,7 +367,8 @@ findings follow.
      - runs/speed-1.rst, with the clock columns of each group
        (``scripts/speed_paths.py``).
      - done in ``speed-1``: placed +0.3 ps with ideal clocks, -26.9 ps at global
-       route; the failing groups' clock cost is 46 to 81 ps
+       route; the failing groups' clock cost is 46 to 81 ps. Step 1 of
+       ``release-1.4`` closed them in the RTL (setup +5.4 ps at sign-off)
    * - S2
      - Both released worst paths lie in loops that the requirements bound. With three
        lanes the drop's fold loop already takes all 16 cycles, and the sequencer's
@@ -379,8 +380,9 @@ findings follow.
        measured cost.
      - The bench with the sequencer's assertion on the grade's RTL, and the fold
        latency monitors run on the grade by ``scripts/grade_fold_latency.sh``.
-     - passes on the grade's RTL (``make grade-bench``): every bench run, 15 cycles
-       from read to write-back, as in the drop
+     - passes on the grade's RTL (``make grade-bench`` in CI, and step 1 of
+       ``release-1.4``): every bench run, 15 cycles from read to write-back, as in the
+       drop; no cycle added and no fourth lane
    * - S3
      - The flow's clock balancing and tuning pull register arrivals together, so useful
        skew would be undone, and the own clock-tree check fails a spread over 60 ps
@@ -392,8 +394,8 @@ findings follow.
        and the port-skew limit reads 41.7 ps.
      - The grade's clock-tree step and sign-off's port skew, with the offsets listed in
        the record.
-     - open: ``speed-1`` plans no useful skew (the failing groups close in the RTL);
-       sign-off's port skew is judged at 41.7 ps in the grade's run
+     - passes in step 1 of ``release-1.4``: no offset is used, sign-off's port skew
+       reads 20.3 ps against 41.7 ps, and the routed register skew 41.4 ps
    * - S4
      - If the period is missed under the three-attempt rule, the row stays open and
        ``--release`` allows nothing open, so the release run fails and the grade has no
@@ -403,7 +405,8 @@ findings follow.
        SIGNOFF OPEN with only the period open, and the views, integration notes and
        README state the period reached and that the grade is not signed off.
      - The release record's verdict and the README's status.
-     - open
+     - not needed so far: step 1 of ``release-1.4`` met the period (SIGNOFF PASS);
+       the release run is still to be made
    * - S5
      - "Release 1.3 is still built as released" cannot be shown with plain ``make
        signoff``, which renews the record, while ECO 1's masks fit only the exact base
@@ -415,9 +418,9 @@ findings follow.
        a release 1.3 build.
      - The comparison in runs/release-1.4.rst.
      - in part: the four netlists synthesize byte-equal to release 1.3's with the
-       grade's RTL and flow (``make synth-1066-check``); shared flow files changed
-       (the modes' SDC and the synthesis defines as settings), so the release run of
-       ``make signoff RELEASE=1`` is still to be made
+       grade's RTL and flow (``make synth-1066-check``, in ``release-1.4``); shared
+       flow files changed (the modes' SDC and the synthesis defines as settings), so
+       the release run of ``make signoff RELEASE=1`` is still to be made
 
 Lesser points were taken into the plan as they stood. CI runs the grade's synthesis
 and early sign-off beside its other checks. tb/ is locked, so a survivor in the

@@ -439,6 +439,68 @@ of the same revision:
   in its chain, so the base layers' test patterns shift through unchanged. Capture
   patterns change where the ECO's logic changed.
 
+Speed grades
+------------
+
+The drop comes in two speed grades: the released 1.066 GHz grade (``jamesonite_drop``,
+core clock 0.938 ns) and a 1.2 GHz grade (``jamesonite_drop_1200``, 0.833 ns), which is
+in its release (record runs/release-1.4.rst, step 1 signed off). The 1.2 GHz grade is a
+full-layer implementation of its own with the drop's function; ECO 1 is not part of it.
+The tile takes either grade as it takes either revision:
+
+* the outline, pins, pin order, SRAM places, power grid and bumps are the same. The
+  grade's hand-off LEF is byte-identical to release 1.3's drop LEF, and
+  ``scripts/compare_revisions.py`` finds the two hand-off databases and abstracts
+  identical in outline, 516 pins, 10 SRAMs and 88,716 power grid shapes (step 1 of
+  ``release-1.4``). Its pins are held to doc/pins.rst by the grade's own check;
+* the cell name, view names and ports are the same, and the grade's views are in
+  ``build/handoff/drop_1200``. The netlist, layout, timing models and scan chains
+  are the grade's own, so the chip takes all views of one grade, never a mix;
+* software reads the same CAPABILITY (revision 1, metal revision 0) from both.
+
+.. list-table:: What the chip must meet with each grade (functional mode)
+   :header-rows: 1
+
+   * - item
+     - 1.066 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 0.938 ns
+     - 0.833 ns
+   * - ``tuple_*`` budget, input and output (max; min 0)
+     - 516 ps
+     - 458 ps
+   * - ``challenge_*``, ``proof_*`` budget
+     - 330 ps
+     - 293 ps
+   * - idle scan ports ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 281 ps
+     - 250 ps
+   * - ``ring_*``, ``ring_clk``, shift mode
+     - as in section Port timing
+     - the same
+   * - ``rst_n`` to its synchronizer, and the crossing bounds
+     - 938 ps
+     - 833 ps
+   * - constraints
+     - ``constraints/func.sdc``, ``shift.sdc``
+     - ``constraints/func_1200.sdc``, ``shift_1200.sdc``
+   * - mean clock arrival of ``clk`` at the registers, SS / TT / FF
+     - 449.0 / 331.6 / 264.4 ps (``release-1.3``)
+     - 430.1 / 319.7 / 256.7 ps (step 1)
+   * - port registers from the mean, limit
+     - 14.9 ps, 46.9 ps (5%)
+     - 20.3 ps, 41.7 ps (5%)
+
+The Liberty models of each grade are written from its own final layout, one session a
+corner, against its own constraints: ``jamesonite_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+in each view folder. The two grades' models differ in every arc, so a chip timed with
+one grade's models must be timed again with the other's; the 1.2 GHz grade's budgets
+are tighter by the ratio of the periods, and its clock latency about 19 ps shorter at
+SS. The grade's views were checked in step 1 as the release's are: LEF against DEF,
+Liberty ports, and Liberty timing at SS, TT and FF against the grade's SDC, all
+passing.
+
 Hand-off views
 --------------
 
@@ -571,3 +633,9 @@ manifests give.
 
 Release 1.2 (run ``release-1.2``, commit 6eeeb1e), which has no spare cells, can still
 be rebuilt from its commit. It and the earlier releases are superseded.
+
+The 1.2 GHz grade (section Speed grades) has passed step 1 of its release, ``make
+signoff-1200`` at commit 140609e: SIGNOFF PASS for ``jamesonite_drop_1200`` with
+setup +5.4 ps at SS and hold +6.1 ps at FF, and every own step passing. It is not yet
+released: its release run under ``--release`` is still to be made, and the chip should
+not integrate its views before then.

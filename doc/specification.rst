@@ -1608,3 +1608,56 @@ counts no cycles, is the same. As in the drop at P = 3, a fold reads in ``D + 2`
 latency monitors on the grade's RTL (``scripts/grade_fold_latency.sh``), and each
 accumulator's modular add stays in one cycle. With the define unset, the base, the drop and both ECO 1 netlists
 synthesize byte-equal to release 1.3's (``make synth-1066-check``).
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's limits are the 1.066 GHz grade's with the period and the port budgets
+scaled, and its goals are release 1.3's drop plus 10% of cell area, and its power
+scaled by the clock ratio plus 5%. Figures are from step 1 of run ``release-1.4``
+(``make signoff-1200`` at 140609e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - step 1
+   * - setup at SS, functional mode, at 0.833 ns
+     - at least +3 ps
+     - +5.4 ps
+   * - hold at FF, both modes
+     - at least +5 ps
+     - +6.1 ps
+   * - port registers from the mean clock arrival; clock-pin slew at TT; static IR
+     - 41.7 ps; 60 ps; 3%
+     - 20.3 ps; 25.8 ps; 1.33%
+   * - routed register skew before the ECO's tuning (design target)
+     - at most 60 ps
+     - 41.4 ps
+   * - hold cells
+     - at most 4,000
+     - 2,878
+   * - placed cells without spares
+     - at most 63,400
+     - 59,088
+   * - spares
+     - release 1.3's pattern
+     - 706 in 47 groups, as in release 1.3
+   * - SLVT share (leakage of the SLVT cells)
+     - at most 32%
+     - 14.4% (0.62 mW)
+   * - cell area (goal)
+     - at most 9,729.1 um2
+     - 8,992.8 um2
+   * - power on the workload at SS (goal)
+     - at most 107.0 mW
+     - 98.73 mW
+   * - segment cycles x lanes
+     - at most 120,000
+     - 95,277
+
+No useful skew, placement region or bound is used. The grade's clock tree is built
+by release 1.3's flow, and its planned insertion delay is that tree's, 515 to 556 ps
+at the registers at SS on placement parasitics (run ``speed-1``); step 1 reads 438.0 to 483.1 ps at the registers (late arrivals, the own
+clock-tree check) and a mean of 430.1 ps at sign-off.

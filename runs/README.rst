@@ -472,6 +472,16 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      - 60,329
      -
+   * - `release-1.4 <release-1.4.rst>`_
+     - drop at 0.833 ns, the grade's RTL (1.2 GHz grade)
+     - step 1, ``make signoff-1200`` at 140609e: routed, ECO, fill, GDS, sign-off with ``--record`` (SIGNOFF PASS)
+     - +5.4
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 59,794
+     - 8,992.8
 
 `spares-1 <spares-1.rst>`_ built both revisions with spare groups, and
 `eco1-1 <eco1-1.rst>`_ made ECO 1 in metal on them. `eco1-2 <eco1-2.rst>`_ made
@@ -521,3 +531,5 @@ with recover-1's flow and its attempt A5, the root nets' rule kept.
 base layers of both revisions with spares and of ECO 1 in metal on each.
 `speed-1 <speed-1.rst>`_ built the drop at 0.833 ns with release 1.3's flow to
 global route and grouped its failing paths, for the 1.2 GHz grade.
+`release-1.4 <release-1.4.rst>`_ holds the 1.2 GHz grade's release: step 1 signed
+off; its release run and release 1.3's rebuild are still to be made.
