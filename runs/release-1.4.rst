@@ -305,6 +305,15 @@ did change, each so that it does the same when the grade's settings are unset:
 
 So step 3's release run of ``make signoff RELEASE=1`` is due, in a session of its own.
 
+As a first sign, the base and the drop were built again from this checkout (commit
+b2b1c0d, the flow alone, ``make -f flow/flow.mk ... THREADS=7`` as in the release run)
+through global route, on 2026-12-29. Every database and report so far is byte-equal to
+the release run's: ``1_synth.v``, ``3_3_place.def``, ``4_1_cts.odb``, ``5_1_tune.odb``,
+``5_1_grt.odb``, the route guides, the scan chain and spare reports, and the timing
+reports at the tree and at global route, for both revisions. The changed stages come
+later (the closure ECO, the final reports, the views), so this does not replace the
+release run.
+
 Abstract
 --------
 
