@@ -14,9 +14,10 @@ The release has three steps:
 2. ``make signoff-1200 RELEASE=1`` once, uninterrupted, early in the next session, in the
    fresh working checkout. **Not yet run.**
 3. Release 1.3's four layouts built as released: byte-equal ``1_synth.v`` of all four
-   netlists (**done**, below), and, since shared flow files changed, ``make signoff
-   RELEASE=1`` in a session of its own with the final DEF, netlist and GDS layers
-   compared byte for byte with a release 1.3 build. **Not yet run.**
+   netlists (**done** at 140609e, below; to be repeated at the release commit), and,
+   since shared flow files changed, ``make signoff RELEASE=1`` in a session of its own
+   with the final DEF, netlist and GDS layers compared byte for byte with a release 1.3
+   build. **Not yet run.**
 
 Step 1: ``make signoff-1200`` at 140609e
 ----------------------------------------
