@@ -223,10 +223,15 @@ Clocks and resets
      - 10 ns
      - asynchronous to ``clk``
 
-The chip may supply ``clk`` and ``ring_clk`` from unrelated sources, with any phase and
-any ratio. Only register accesses cross between the two, on a four-phase handshake
-behind two-flop synchronizers, and the block's constraints bound those paths to one core
-cycle instead of timing them. The chip needs no timing between the two clocks.
+The chip may supply ``clk`` and ``ring_clk`` from unrelated sources, with any phase, as
+long as the ``ring_clk`` period is at least four ``clk`` periods in functional mode. The
+specified clocks give 5.3 periods, and the 1.2 GHz grade 6.0. With a faster ring clock,
+an access that the node takes right after a core reset can go unanswered, and an access
+started right after a ring reset can be answered as the abandoned one (specification,
+section Minimum lengths). Only register accesses cross between the two clocks, on a
+four-phase handshake behind two-flop synchronizers, and the block's constraints bound
+those paths to one core cycle instead of timing them. The chip needs no timing between
+the two clocks.
 
 Both resets are applied synchronously, because ASAP7 scan flops have no asynchronous
 reset, so both clocks must run while either reset is asserted.

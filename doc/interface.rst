@@ -44,7 +44,8 @@ Ports
      - 1
      -
      - south
-     - ring clock, 5 ns, asynchronous to ``clk``
+     - ring clock, 5 ns, asynchronous to ``clk``, with a period of at least four ``clk``
+       periods in functional mode
    * - ``ring_rst_n``
      - in
      - 1
@@ -350,6 +351,9 @@ The segment number and epoch in the ABORT value are those of the segment.
    * - 5
      - a non-canonical coordinate in a challenge or a tuple field
 
+A beat with several faults gives the first code that applies in the order 1, 4, 5, 3, 2.
+A LAMBDA with a coordinate equal to ``p``, for example, gives 5.
+
 Register ring
 -------------
 
@@ -374,10 +378,11 @@ forwards every flit that is not a request to itself, one ring cycle later.
 
 A request to this node is taken off the ring. If the node is idle and the core is out
 of reset, the node starts the access and the flit's slot leaves empty. Otherwise the
-node replaces the request by a busy response in the same slot. When the access has been
-performed by the core, the node sends the read or write response (address echoed, data
-the read value, or the write data) in the first slot that it has free. The node holds
-one access at a time.
+node replaces the request by a busy response in the same slot. A busy response carries
+the request's address and data fields. When the access has been performed by the core,
+the node sends the read or write response (address echoed, data the read value, or the
+write data) in the first slot that it has free. The node holds one access at a time, and
+is idle again once it has sent its response.
 
 Registers
 ---------
@@ -399,14 +404,18 @@ Registers are 32 bits wide. Unlisted addresses read as zero and ignore writes.
    * - 0x01
      - START
      - WO
-     - 15:0 segment number, 23:16 epoch. A write starts a segment when the engine is
-       idle, and is ignored otherwise (STATUS.start_ignored). Reads return zero.
+     - 15:0 segment number, 23:16 epoch, 31:24 ignored. A write starts a segment when
+       STATUS.busy reads 0, and is ignored otherwise (STATUS.start_ignored). Reads
+       return zero.
    * - 0x02
      - STATUS
      - RO, W1C
-     - 0 busy, 1 done, 2 error, 3 start_ignored, 7:4 error code, 8 dropped (ECO 1 only,
-       0 in the base layers). Bits 1 to 3 and 8 are sticky and cleared by writing 1;
-       clearing bit 2 also clears the code.
+     - 0 busy, 1 done, 2 error, 3 start_ignored, 7:4 the code of the latest error,
+       8 dropped (ECO 1 only, 0 in the base layers). Bits 1 to 3 and 8 are sticky and
+       cleared by writing 1, and clearing bit 2 also clears the code. Busy is 1 from an
+       accepted START until the segment's DONE or ABORT beat is queued for the proof
+       link, which can be before that beat is offered or taken. Done, or error with its
+       code, is set one core cycle after busy falls.
    * - 0x03
      - SEGMENT
      - RO
@@ -414,7 +423,8 @@ Registers are 32 bits wide. Unlisted addresses read as zero and ignore writes.
    * - 0x04
      - CYCLES
      - RO
-     - core cycles from the START write to the DONE beat of the last segment, or so far
+     - core cycles from the START write until the segment's DONE or ABORT beat is queued
+       for the proof link, or so far
    * - 0x05
      - TUPLES
      - RO
@@ -435,7 +445,12 @@ Where requests meet
   the bit that earlier drops set.
 * A ring read of CYCLES, STATUS or TUPLES while the sequencer updates them: the read
   returns the whole 32-bit value of one core cycle, before or after the update.
-* A START write while a segment runs: ignored, STATUS.start_ignored is set.
+* A START write while STATUS.busy is 1: ignored, STATUS.start_ignored is set. An
+  aborting segment stays busy until its pipelines are empty and its ABORT beat is
+  queued.
+* A START write after the segment's DONE or ABORT beat is queued, while that beat or
+  earlier ones still wait on a stalled proof link: taken, and its START beat follows
+  them on the link.
 * A tuple or challenge beat with no segment running: accepted and dropped.
 * A tuple of the running segment's number but another epoch, or another number:
   accepted and dropped.

@@ -796,41 +796,81 @@ resets the ring node and the ring side of the crossing only. A running segment
 continues to DONE. An access in flight is abandoned and its response never comes. The
 master cannot tell whether an abandoned write took effect, so after a ring reset it
 reads back what it needs (SEGMENT and STATUS for a START). The node takes a flit in the
-first ring cycle after the reset ends.
+first ring cycle after the reset ends. Note that the core can still take the abandoned
+request in the core cycles before it sees the ring reset, so that access's acknowledge
+can rise after the reset has begun. The reset's length lets the node see it low again
+before the first flit after the reset (section Minimum lengths).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 20 ns, which is four cycles of the 5 ns ring clock.
-The binding need is that the ring side sees every core reset, because otherwise a
-request could stay high across the reset and the core, which waits for a fresh rise,
-would never answer it. Four ring cycles give the ring-side synchronizer at least two
-clean samples even when the edges at both ends fall in its metastable window. On the core
-side 20 ns is 21 core cycles, against the two cycles of the synchronizer and the one of
-the staged reset. A synchronous reset clears every control flop of every pipeline in one
-cycle, including those behind clock gates, so pipeline depth adds nothing. If
-``ring_clk`` ever runs slower than 5 ns, the rule is four of its cycles.
+Both reset lengths, and the order in which the crossing leaves a core reset, rest on a
+``ring_clk`` period of at least four ``clk`` periods in functional mode. The specified
+clocks give 5.3 (5 ns against 938 ps), and the 1.2 GHz grade 6.0. We derive each case at
+the worst end of that limit, a ring cycle (``P``) of exactly four core cycles (``T``). Every
+crossing path, and ``rst_n`` to its synchronizer, takes up to one core cycle (the
+constraints' bound), and a synchronizer whose input can change just before the edge
+that samples it is given one extra cycle for a metastable sample.
+
+``rst_n`` must stay low for at least four ring cycles (20 ns in functional mode). The
+binding need is that the ring side sees every core reset, because otherwise a request
+could stay high across the reset and the core, which waits for a fresh rise, would never
+answer it. Four ring cycles give the ring-side synchronizer at least two clean samples
+even when the edges at both ends fall in its metastable window. Within the clock limit
+they are also at least 16 core cycles, against the two of the core's synchronizer and the
+one of the staged reset, so ``rst_n`` needs no rule in core cycles. A synchronous reset
+clears every control flop of every pipeline in one cycle, including those behind clock
+gates, so pipeline depth adds nothing. If ``ring_clk`` ever runs slower than 5 ns, the
+rule is four of its cycles.
+
+When ``rst_n`` rises, the ring side must not raise a request before the core compares
+the request with its copy of the previous one, because that copy leaves reset at 1 and
+a request that is already high would never be seen to rise. The core's synchronizer
+captures the rise by ``3T`` (path, next edge, metastable sample), so its logic leaves
+reset two edges later and first takes the request as the request synchronizer sampled
+it at ``4T`` at the latest. The node's own synchronizer sees ``rst_n`` high after two
+ring edges at the earliest, so its first request rises at the third ring edge, no
+earlier than ``2P`` = ``8T``. That leaves ``4T``. The case needs ``P`` > ``2T``.
 
 ``ring_rst_n`` must stay low for at least four ring cycles, so that the crossing is idle
-on both sides when the first flit after it arrives. The worst case runs as follows:
+on both sides when the first flit after it arrives. The worst case is a request that the
+core takes at the last edge before it sees the ring reset, so that its acknowledge rises
+after the reset has begun:
 
 .. list-table::
    :header-rows: 1
 
-   * - time
+   * - time after ring edge 1
      - event
-   * - ring edge 1
+   * - 0 (ring edge 1)
      - ring side in reset, request low, the ring-reset flop toward the core goes high
-   * - before ring edge 2
-     - the core has seen the ring reset through its synchronizer (at most three core
-       cycles) and dropped its acknowledge a cycle later, 3.8 ns after edge 1 at most
-   * - ring edge 2 or 3
-     - the ring-side synchronizer samples the low acknowledge (edge 3 if edge 2 fell in
-       its window)
-   * - ring edge 3 or 4
-     - the acknowledge seen by the ring side is low
+   * - by ``3T``
+     - the core's ring-reset synchronizer has captured the reset (path, next edge,
+       metastable sample)
+   * - by ``4T``
+     - the core sees the ring reset. At this edge it can still take the abandoned
+       request, if the request's rise has just come through its synchronizer.
+   * - by ``5T``
+     - the access is performed and the acknowledge rises
+   * - by ``6T``
+     - the acknowledge falls, at the first edge with the ring reset seen and no access
+       pending
+   * - by ``7T``
+     - the low acknowledge reaches the node's synchronizer
+   * - ring edge 3 (``8T``)
+     - the synchronizer samples the low acknowledge, which has been stable for a core
+       cycle at least
+   * - ring edge 4
+     - the acknowledge seen by the node is low
    * - ring edge 5
      - first ring cycle after the reset, the crossing is idle and the node takes a flit
+
+The case needs ``7T`` < ``2P``, or ``P`` > 3.5 ``T``, and the limit of four leaves a core
+cycle. At the specified clocks the low acknowledge arrives by 6.6 ns, 3.4 ns before
+ring edge 3. An acknowledge still high at ring edge 3 would turn the first request after
+the reset into a busy response. One that rose after ring edge 3 would be taken as the
+acknowledge of the next access, which the node starts as soon as it sees the
+acknowledge low.
 
 Both resets may be asserted together, and each must then meet its own length.
 
@@ -906,8 +946,9 @@ including those that the transcript had already sent for the aborted segment.
    * - event
      - what the engine does
    * - challenge of the wrong kind or segment bit (code 1)
-     - detected when the engine takes the beat, which is when it needs the next
-       challenge, not when the beat arrives
+     - detected when the engine needs the beat as its next challenge, not when the beat
+       arrives. GAMMA is checked as soon as it follows ALPHA, before any tuple is taken,
+       although it is taken off the link only after ingest.
    * - LAMBDA equal to zero (code 2)
      - detected when the LAMBDA is taken, before any scaling
    * - 257th tuple of one set (code 3)
